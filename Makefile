@@ -67,7 +67,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256
 	@mkdir -p $$(@D)/units
 	@$(SYNTHESIZE) units $(1) $$(@D)/units constraints/$(1)_func.sdc $(VIEW_$(1)) $(RTL_$(1)) \
 		> $$(@D)/units/synthesis.log 2>&1 || { tail -30 $$(@D)/units/synthesis.log; exit 1; }
-	@awk -F'\t' 'NR == 1 || split($$$$1, path, "/") <= 3' $$(@D)/units/units.tsv | column -t
+	@awk -F'\t' 'NR == 1 || (split($$$$1, path, "/") <= 3 && $$$$1 !~ /_gate$$$$/)' $$(@D)/units/units.tsv | column -t
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))

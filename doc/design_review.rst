@@ -3,7 +3,8 @@ Thuban-TDEC design review
 
 The plan was reviewed by reviewers who had no part in it and had only the
 requirements and the plan. DR-1 to DR-12 come from that review and DR-13 to
-DR-17 from a second review of the plan. Each finding was shown with a
+DR-17 from a second review of the plan, and DR-18 to DR-21 from a review of
+the latch window buffers that run S5 tried. Each finding was shown with a
 concrete failing case, and each fix stands in the specification. Bench runs are named as ``tb/tdec_engine_tb.sv +test=NAME`` and
 ``tb/tdec_top_tb.sv +test=NAME``, and sign-off checks by the name that the
 sign-off command gives them.
@@ -204,3 +205,39 @@ sign-off command gives them.
      - ``tb/tdec_top_tb.sv +test=ring_resets`` and
        ``tb/tdec_engine_tb.sv +test=ring`` (a frame in the first cycle after
        the release). Frames broken short or run long are not covered yet.
+   * - DR-18
+     - With ``test_mode`` at 1 every window-buffer gate opens on every
+       pulse, in shift and in capture alike, so after any pulse all 32
+       entries of a buffer hold the same word. A stuck-at fault on a select
+       input of the read multiplexer, or a latch gate stuck at 1, then
+       changes no captured bit, and the 3,072 latches leave full scan with
+       no test in its place.
+     - serious
+     - The latches are not taken. The buffers stay scan flip-flops.
+     - Run S5 (area and timing of the trial, and the reason it was not
+       taken).
+   * - DR-19
+     - The proposal's saving of 97,400 um2 at synthesis priced the buffers'
+       flip-flops as scan flip-flops. Before the scan swap the saving is
+       about 55,400 um2, and a write register in each of the two buffers is
+       96 flip-flops, not 48.
+     - minor
+     - Run S5 states the saving at synthesis and with scan flip-flops, and
+       counts both write registers.
+     - Run S5 (unit table from synthesis).
+   * - DR-20
+     - The clock scripts collect sinks as edge-triggered clock pins, which
+       leaves out a latch's ``GATE`` pin: the clock report, the engine
+       view's mean insertion, the port matching and the clock trim would
+       miss 3,072 of each engine's sinks.
+     - minor
+     - None needed while the buffers stay flip-flops. A latch store must
+       add level-sensitive clock pins to each of these scripts.
+     - Not covered: no layout with latches was built.
+   * - DR-21
+     - The sign-off's structure check fails every latch that the
+       configuration does not list, and the specification counts the
+       buffers as flip-flops.
+     - minor
+     - None needed while the buffers stay flip-flops.
+     - Not covered: no latch netlist was signed off.

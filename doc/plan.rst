@@ -533,6 +533,96 @@ flip-flops, at 62% of the core less macros and their halos, with the plan's aspe
 The L outline above is the one proposed to join the limits at RTL freeze. It misses the 7 mm2
 limit by 61%, which stays open in ``signoff/pending`` until the review decides.
 
+Area budget of the 7 mm2 outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline joined the top's limits as a goal: a bounding box of at most 9,333,334 um2, which is a
+7 mm2 L around a notch of a quarter of the box. With the plan's arrangement and L8's band, margins
+and halos, the box gives each unit the figures below. They are the area budget that the engine and
+the top are held to.
+
+===========================================  ==================  ==========================================
+Item                                         Figure              Derivation
+===========================================  ==================  ==========================================
+bounding box                                 3,483.3 x 2,679.5   9,333,334 um2 at 1.3:1
+                                             um
+band                                         120.0 um high       L8: 3,393.5 - 2 * 1,636.7
+engine outline                               1,134.4 x 1,279.7   (3,483.3 - 2 * 40) / 3 wide,
+                                             um, 1.452 mm2       (2,679.5 - 120.0) / 2 high
+engine core                                  1,125.8 x 1,264.6   less margins of 4.32 um across and
+                                             um, 1.424 mm2       7.56 um up on each side
+macros and halos                             629,722 um2         L8's keep-outs, which lie at the core's
+                                                                 edges and keep their size
+free area                                    793,963 um2         core less keep-outs
+standard cells, routed                       492,257 um2         62% of the free area
+standard cells at synthesis, with scan       444,149 um2         routed area less the 10.8% that the
+                                                                 clock tree and repair added in L8
+notch                                        1,823.3 x 1,279.7   a quarter of the box
+                                             um
+top block                                    485.6 x 1,279.7     short leg less engine 3 and a channel
+                                             um, 0.621 mm2
+top band                                     3,483.3 x 120.0     0.418 mm2
+                                             um
+===========================================  ==================  ==========================================
+
+Each engine unit's budget is its share of the engine's synthesized area (run S2, scan flip-flops
+counted at 63.5 um2) times 444,149 um2. The engine at L8 is 2.14 times its budget.
+
+=====================================  ==============  ==========  ===========  ==========
+Unit                                   Flip-flops      Area (um2)  Share        Budget (um2)
+=====================================  ==============  ==========  ===========  ==========
+window buffers (two)                   3,072           228,172     23.4%        103,822
+recursions (three)                     506             244,594     25.1%        111,294
+branch-metric units (three)            417             43,322      4.4%         19,712
+LLR and extrinsic unit                 371             92,662      9.5%         42,163
+SISO control and data path             344             54,344      5.6%         24,728
+forward-metric SRAM wrappers (four)    544             35,508      3.6%         16,157
+demappers (two)                        656             94,382      9.7%         42,945
+input stage                            646             65,482      6.7%         29,795
+extrinsic SRAM wrappers (two)          150             9,833       1.0%         4,474
+sequencer                              134             16,149      1.7%         7,348
+symbol SRAM wrapper                    139             9,076       0.9%         4,130
+loader                                 102             7,590       0.8%         3,453
+output packer                          338             31,633      3.2%         14,394
+permutation address generator          196             29,856      3.1%         13,585
+register ring node and synchronizers   142             12,498      1.3%         5,687
+glue at the engine's top level          1               1,013       0.1%         461
+engine                                 7,758           976,114     100%         444,149
+=====================================  ==============  ==========  ===========  ==========
+
+The storage that the function fixes does not fit. The two window buffers hold 3,072 bits, which as
+scan flip-flops take 195,000 um2, and the SRAM wrappers' 833 registers, the three recursions' 528
+state bits and the branch-metric registers bring the fixed registers to about 290,000 um2, 65% of
+the budget, before any logic. The 48 add-compare-select lanes at 16 lanes take another 211,000 um2.
+Runs S3 to S5 are the three attempts to recover area, and their result is in `Area recovery`_.
+
+Area recovery
+~~~~~~~~~~~~~
+
+Three attempts were made, each on the largest share that it could reach without cutting any
+function. Each was synthesized and placed in a trial build (areas with scan flip-flops, at the
+floorplan).
+
+=================================  ==============  ==========  ==========  =====================
+Attempt                            Cell area       Change      Outline     Result
+                                   (um2)                       (mm2)
+=================================  ==============  ==========  ==========  =====================
+L8 netlist                         952,560                     11.253
+S3, synthesis at high effort       933,875         -2.0%       11.098      taken
+S4, 8 ACS lanes                    910,900         -4.4%       10.926      half the throughput
+S4, 4 ACS lanes                    863,326         -9.4%       10.530      a quarter of the
+                                                                           throughput
+S5, latch window buffers           861,479         -9.6%       10.498      breaks full scan
+                                                                           (DR-18)
+budget                             444,149         -53.4%      7.000
+=================================  ==============  ==========  ==========  =====================
+
+Only S3 keeps every requirement, so the engine goes on from it at 2.1 times its budget. The 7 mm2
+outline stays open in ``signoff/pending`` with its figure. Its cause is the storage that the
+specification's schedule and widths fix (the two window buffers, the SRAM registers and the state
+metrics), which alone take 65% of the budget, and the 48 add-compare-select lanes that the
+specification's throughput needs.
+
 Reference model and test cases
 ------------------------------
 
