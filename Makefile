@@ -7,6 +7,7 @@ LEVELS := tdec_engine tdec_top
 
 include tools/tools.mk
 -include flow/pnr.mk
+include flow/handoff.mk
 
 # Layout handover, unless the layout flow names it otherwise
 PLACED_DEF_tdec_engine ?= $(BUILD)/tdec_engine/place.def

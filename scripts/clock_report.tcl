@@ -65,6 +65,7 @@ set half_period [expr {[get_property $clock period] / 2.0}]
 set latency {}
 set late_latency {}
 set sram_pins {}
+set sink_pins {}
 set unread {}
 foreach pin [all_registers -clock $clock_name -clock_pins -edge_triggered] {
     set cell [get_cells -of_objects $pin]
@@ -76,6 +77,7 @@ foreach pin [all_registers -clock $clock_name -clock_pins -edge_triggered] {
     }
     dict set latency [get_full_name $cell] [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}]
     dict set late_latency [get_full_name $cell] [lindex $arrival 1]
+    dict set sink_pins [get_full_name $cell] [list [get_full_name $pin] {*}$arrival]
 }
 foreach sram [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] {
     set pin [get_pins -of_objects $sram -filter "name == A_CLK"]
@@ -86,6 +88,7 @@ foreach sram [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] {
     }
     dict set sram_pins [get_full_name $sram] [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}]
     dict set late_latency [get_full_name $sram] [lindex $arrival 1]
+    dict set sink_pins [get_full_name $sram] [list [get_full_name $pin] {*}$arrival]
 }
 if {[llength $unread]} {
     puts "clock report: FAIL no $clock_name arrival at [llength $unread] clock pins, first [lrange $unread 0 4]"
@@ -96,6 +99,36 @@ if {![dict size $latency] || ![dict size $sram_pins]} {
     exit 1
 }
 puts "clock report: $corner corner, [dict size $latency] flip-flops and [dict size $sram_pins] SRAM clock pins"
+
+# Read the arrival at each engine's clock port
+# A module's pin has no arrival of its own in every timer, so the port is read at the cells that it drives
+# inside the engine, the earliest early and the latest late arrival among them.
+set port_arrivals {}
+set engine_names {}
+foreach cell [get_cells -quiet u_engine*] {
+    if {[get_property $cell is_hierarchical]} {
+        lappend engine_names [get_full_name $cell]
+    }
+}
+foreach engine [lsort $engine_names] {
+    set early {}
+    set late {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $engine/$clock_name]] {
+        set name [get_full_name $pin]
+        if {$name eq "$engine/$clock_name" || ![string match $engine/* $name]
+                || [get_property $pin direction] ne "input"} continue
+        set arrival [clock_arrival $pin]
+        if {$arrival ne ""} {
+            lappend early [lindex $arrival 0]
+            lappend late [lindex $arrival 1]
+        }
+    }
+    if {![llength $early]} {
+        puts "clock report: FAIL no $clock_name arrival behind the clock port of $engine"
+        exit 1
+    }
+    dict set port_arrivals $engine [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] [llength $early]]
+}
 
 # Sort the flip-flops by level
 set groups {}
@@ -158,6 +191,16 @@ foreach group $group_names {
 set values [dict values $sram_pins]
 lappend table [format "%-12s %7d %8.3f %8.3f %8.3f %8.3f" SRAMs [llength $values] {*}[statistics $values]]
 lappend table [format "%-12s %7d %8.3f %8.3f %8.3f %8.3f" all [llength $all_sinks] $sink_low $sink_high $sink_mean $skew]
+lappend table "" [format "%-12s %7s %8s %8s %8s" "clock port" cells early late mean]
+dict for {engine arrival} $port_arrivals {
+    lassign $arrival early late cells
+    lappend table [format "%-12s %7d %8.3f %8.3f %8.3f" $engine $cells $early $late [expr {($early + $late) / 2.0}]]
+}
+if {[dict size $port_arrivals]} {
+    set means [lmap arrival [dict values $port_arrivals] { expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0} }]
+    lappend table [format "%-12s %7s %8s %8s %8.3f spread" ports "" "" "" \
+        [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
+}
 lappend table "" [format "%-72s %9s %9s %s" share measured allocated result]
 foreach row $rows {
     lassign $row label measured allocation result
@@ -169,6 +212,16 @@ dict for {name entry} $advances {
 }
 set out [open $report_dir/clock_$corner.rpt w]
 puts $out [join $table \n]
+close $out
+
+# Write the insertion at every sink
+set out [open $report_dir/clock_${corner}_sinks.rpt w]
+puts $out "$clock_name insertion at every flip-flop and SRAM clock pin at the $corner corner (ns)"
+puts $out [format "%-12s %-96s %8s %8s %8s" group pin early late mean]
+foreach name [lsort -dictionary [dict keys $sink_pins]] {
+    lassign [dict get $sink_pins $name] pin early late
+    puts $out [format "%-12s %-96s %8.3f %8.3f %8.3f" [group_of $name] $pin $early $late [expr {($early + $late) / 2.0}]]
+}
 close $out
 puts [join $table \n]
 
