@@ -145,13 +145,17 @@ checks:
 	@mkdir -p $(OWN_OUT)
 	@status=0; \
 	for corner in slow fast; do \
-		for script in flat_timing clock_report; do \
-			echo "check: $$script at $$corner"; \
-			CORNER=$$corner SET=$(OWN_SET) BUILD=$(BUILD) REPORT_DIR=$(OWN_OUT) \
-				$(PNR_RUN) scripts/$$script.tcl > $(OWN_OUT)/$$script.$$corner.log 2>&1 || status=1; \
-			tail -n 2 $(OWN_OUT)/$$script.$$corner.log; \
+		for run in flat_timing:func flat_timing:scan_shift clock_report:func; do \
+			script=$${run%%:*}; \
+			mode=$${run#*:}; \
+			log=$(OWN_OUT)/$$script.$$([ $$mode = func ] || echo $$mode.)$$corner.log; \
+			echo "check: $$script in $$mode at $$corner"; \
+			MODE=$$mode CORNER=$$corner SET=$(OWN_SET) BUILD=$(BUILD) REPORT_DIR=$(OWN_OUT) \
+				$(PNR_RUN) scripts/$$script.tcl > $$log 2>&1 || status=1; \
+			tail -n 2 $$log; \
 		done; \
 	done; \
+	$(PYTHON) scripts/ir_total.py $(SIGNOFF_OUT)/tdec_engine/report.json $(SIGNOFF_OUT)/tdec_top/report.json || status=1; \
 	$(PYTHON) scripts/hold_buffers.py $(own_engine)/tdec_engine.def $(own_top)/tdec_top.def || status=1; \
 	$(PYTHON) scripts/channels.py $(own_top)/tdec_top.def $(BUILD)/tdec_engine/abstract/tdec_engine.lef || status=1; \
 	$(PYTHON) scripts/sram_gaps.py $(own_engine)/tdec_engine.gds tdec_engine $(own_engine)/tdec_engine.def \

@@ -241,3 +241,13 @@ capacity. Area is standard-cell area without macros.
      - n/a
      - 339,275
      - :doc:`SO5-top-signoff`
+   * - F1
+     - subsystem (L8), flat
+     - own checks, FAIL (scan shift setup, slow)
+     - -1.117 (func +0.178)
+     - -4.191 (func 0)
+     - +0.078
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`F1-flat-subsystem`

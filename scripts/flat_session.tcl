@@ -45,7 +45,16 @@ set top_netlist [setting TOP_NETLIST $build/tdec_top/$level_set/tdec_top.v]
 set engine_netlist [setting ENGINE_NETLIST $build/tdec_engine/$level_set/tdec_engine.v]
 set top_spef [setting TOP_SPEF [level_spef $build tdec_top $corner]]
 set engine_spef [setting ENGINE_SPEF [level_spef $build tdec_engine $corner]]
-set sdc [setting SDC constraints/tdec_top_func.sdc]
+set mode [setting MODE func]
+if {$mode ni {func scan_shift}} {
+    puts "flat: FAIL unknown mode $mode"
+    exit 1
+}
+set sdc [setting SDC constraints/tdec_top_$mode.sdc]
+
+# Name reports by corner alone in functional mode, and by mode and corner in scan shift
+set run_name [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+set run_label [expr {$mode eq "func" ? $corner : "$mode $corner"}]
 set report_dir [setting REPORT_DIR $build/flat]
 set unannotated_limit_pct [setting UNANNOTATED_LIMIT_PCT 0.1]
 file mkdir $report_dir
@@ -74,7 +83,7 @@ set srams {
 foreach path [list $top_netlist $engine_netlist $top_spef $engine_spef $sdc] {
     require_file $path
 }
-puts "flat: $corner corner, top $top_netlist, engine $engine_netlist"
+puts "flat: $run_label corner, top $top_netlist, engine $engine_netlist, constraints $sdc"
 
 # Read the cells, one corner a session
 # OpenROAD builds its database from the netlist and needs the cell outlines too; sta needs Liberty alone.
@@ -131,7 +140,7 @@ foreach engine $engines {
     read_spef -path $engine $engine_spef
 }
 
-# Constrain in functional mode, clocks propagated
+# Constrain the mode, clocks propagated
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
@@ -180,7 +189,7 @@ incr drivers [llength [all_inputs]]
 set unannotated_pct [expr {100.0 * [llength $unannotated] / max($drivers, 1)}]
 puts [format "flat: %d drivers on a net without parasitics, of %d (%.3f%%, limit %s%%)" \
     [llength $unannotated] $drivers $unannotated_pct $unannotated_limit_pct]
-set out [open $report_dir/unannotated_$corner.rpt w]
+set out [open $report_dir/unannotated_$run_name.rpt w]
 puts $out [join $unannotated \n]
 close $out
 if {$unannotated_pct > $unannotated_limit_pct} {
