@@ -32,4 +32,6 @@ set_input_delay {*}$ring_outside -min 0.0 $ring_in
 set_output_delay {*}$ring_outside -max 5.0 $ring_out
 set_output_delay {*}$ring_outside -min 0.0 $ring_out
 
+# Crossings, bounded to one core period of this mode
+set crossing_bound 25.0
 source constraints/crossings.sdc

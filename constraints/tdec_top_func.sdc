@@ -73,4 +73,6 @@ set_max_delay 7.81 -ignore_clock_latency -from [get_ports ring_rst_n]
 # No hold on the asynchronous ring reset
 set_false_path -hold -from [get_ports ring_rst_n]
 
+# Crossings, bounded to one core period of this mode
+set crossing_bound 7.81
 source constraints/crossings.sdc
