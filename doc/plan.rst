@@ -400,10 +400,15 @@ blocks are plain and 40 um wide.
 Inside an engine the symbol memory (784.48 x 191.34 um) lies at the north edge with its pins facing
 south. The two extrinsic memories (416.64 x 191.34 um each) lie side by side at the south-west
 corner with their pins facing north, and the engine ports take the rest of the south edge next to
-the loader and the output packer. The four forward-metric macros (784.48 x 64.36 um) stand in two
-back-to-back blocks across the middle with their pins facing out, between the forward and backward
-recursion units. The east column, 1,134 - 784 = 350 um wide, is logic from edge to edge. Macro
-halos are 20 um, on four sides where a macro stands inside.
+the loader and the output packer. The four forward-metric macros (784.48 x 64.36 um) stand
+upright in two back-to-back blocks halfway up the west part, with their pins facing out, and split
+it into three logic columns of equal width. Over an SRAM only Metal5 is free for wires, and it runs
+east and west, so a macro lying across the engine would leave no way north or south over its
+784 um. Paired SRAMs stand eight sites (3.84 um) apart, both side by side and back to back. The kit's
+SRAMs draw Metal1 and Metal2 within 0.06 um of their edges, so two that touch break the minimum
+Metal1 and Metal2 spaces between them, and apart their wells and buried layers need 3.2 um of p-well
+between them. The east column, 1,134 - 784 = 350 um wide at the plan's size, is logic from edge to
+edge. Macro halos are 20 um, on four sides where a macro stands inside.
 
 Clocks
 ------
@@ -451,7 +456,11 @@ Power
 -----
 
 Engines route Metal1 to Metal5 and carry their grid on Metal5 and TopMetal1, with Metal5 straps
-over every SRAM. The top routes up to TopMetal1 and feeds the TopMetal1 grid of every engine from
+over the symbol and extrinsic memories. Turned on their side, the forward-metric macros have their
+Metal4 supply pins parallel to Metal5, so the TopMetal1 straps join them directly. Each net's
+TopMetal1 straps stand 34.1 um apart, and each forward-metric block is placed so that a VDD strap
+crosses both the VDDARRAY! pins (18.9 um of the macro's width, away from its signal pins) and the
+VDD! pins (38.8 um, on the pin side) of each of its two macros. The top routes up to TopMetal1 and feeds the TopMetal1 grid of every engine from
 TopMetal2. Static IR drop is limited to 3% of the supply per rail, shared because the drops of the
 two levels add.
 

@@ -265,18 +265,24 @@ if {[dict exists $target macro_sides]} {
             set facing [facing_side $inst]
             lassign $sides edge way
             if {$edge eq "inside"} {
-                # Back to back: a twin abuts on the side away from the pins, and the pins face a logic band
+                # Back to back: a twin stands on the side away from the pins, apart by the gap that the
+                # kit's rules need between two SRAMs and no more than 4 um, and the pins face logic
                 set twin 0
                 foreach other $found {
                     lassign [box_um [$other getBBox]] ox0 oy0 ox1 oy1
-                    if {$other ne $inst && abs($ox0 - $x0) < 1e-6 &&
-                        (($facing eq "south" && abs($oy0 - $y1) < 1e-6) ||
-                         ($facing eq "north" && abs($oy1 - $y0) < 1e-6))} {
+                    if {$other eq $inst} continue
+                    set across [expr {abs($oy0 - $y0) < 1e-6}]
+                    set up [expr {abs($ox0 - $x0) < 1e-6}]
+                    if {($facing eq "south" && $up && $oy0 - $y1 >= 3.2 && $oy0 - $y1 <= 4.0) ||
+                        ($facing eq "north" && $up && $y0 - $oy1 >= 3.2 && $y0 - $oy1 <= 4.0) ||
+                        ($facing eq "west" && $across && $ox0 - $x1 >= 3.2 && $ox0 - $x1 <= 4.0) ||
+                        ($facing eq "east" && $across && $x0 - $ox1 >= 3.2 && $x0 - $ox1 <= 4.0)} {
                         set twin 1
                     }
                 }
-                set inner [expr {$y0 > $core_y0 + $macro_halo && $y1 < $core_y1 - $macro_halo}]
-                if {!$twin || !$inner || $facing ni {north south}} {
+                set inner [expr {$y0 > $core_y0 + $macro_halo && $y1 < $core_y1 - $macro_halo &&
+                    $x0 > $core_x0 + $macro_halo && $x1 < $core_x1 - $macro_halo}]
+                if {!$twin || !$inner} {
                     set ok 0
                 }
                 append detail "[$inst getName] faces $facing[expr {$twin ? ", back to back" : ", alone"}]; "

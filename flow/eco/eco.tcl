@@ -54,9 +54,10 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-# Keep 15% of each capacitance limit in hand, because sign-off takes the extraction's capacitance
-# times 1.12 at the slow corner.
-repair_design -cap_margin 15
+# Keep 15% of each capacitance and slew limit in hand, because sign-off takes the extraction's
+# capacitance times 1.12 at the slow corner: a net of 182 fF left at 2.3 ns of slew here read 2.66 ns
+# against 2.51 ns there (run SO7).
+repair_design -cap_margin 15 -slew_margin 15
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 

@@ -39,32 +39,56 @@ foreach inst [$block getInsts] {
 }
 
 # Stack the west column
-# The symbol memory sits on the north edge, the extrinsic pair on the south-west corner and the two
-# back-to-back forward-metric blocks split the rest into three equal logic bands.
+# The symbol memory sits on the north edge and the extrinsic pair on the south-west corner. The two
+# back-to-back forward-metric blocks stand upright between them, halfway up, and split the west part
+# into three logic columns of equal width. Paired SRAMs stand sram_gap_sites apart.
 proc stack_column {core_x0 core_y0 core_x1 core_y1} {
-    global symbol_height extrinsic_width extrinsic_height forward_height row_height site_width forward_inset
-    set free [expr {$core_y1 - $core_y0 - $symbol_height - $extrinsic_height - 4 * $forward_height}]
-    set band [expr {$free / 3.0}]
-    set lower [expr {$core_y0 + [snap_down [expr {$extrinsic_height + $band}] $row_height]}]
-    set upper [expr {$core_y0 + [snap_down [expr {$extrinsic_height + 2 * $band + 2 * $forward_height}] $row_height]}]
+    global symbol_width symbol_height extrinsic_width extrinsic_height forward_width forward_height
+    global row_height site_width macro_halo sram_gap_sites
+    set gap [expr {$sram_gap_sites * $site_width}]
+    set block_width [expr {2 * $forward_height + $gap}]
+    set column [expr {($symbol_width + $macro_halo - 2 * ($block_width + 2 * $macro_halo)) / 3.0}]
+    set west_block [strap_aligned [expr {$core_x0 + $column + $macro_halo}] $core_x0]
+    set east_block [strap_aligned [expr {$core_x0 + 2 * $column + $block_width + 3 * $macro_halo}] $core_x0]
     set top [expr {$core_y0 + [snap_down [expr {$core_y1 - $core_y0 - $symbol_height}] $row_height]}]
-    set inset [expr {$core_x0 + [snap $forward_inset $site_width]}]
+    set middle [expr {($core_y0 + $extrinsic_height + $top) / 2.0}]
+    set forward_y [expr {$core_y0 + [snap_down [expr {$middle - $forward_width / 2.0 - $core_y0}] $row_height]}]
     list \
         symbol [list $core_x0 $top] \
         extrinsic0 [list $core_x0 $core_y0] \
-        extrinsic1 [list [expr {$core_x0 + $extrinsic_width}] $core_y0] \
-        forward2 [list $inset $lower] \
-        forward3 [list $inset [expr {$lower + $forward_height}]] \
-        forward0 [list $inset $upper] \
-        forward1 [list $inset [expr {$upper + $forward_height}]]
+        extrinsic1 [list [expr {$core_x0 + $extrinsic_width + $gap}] $core_y0] \
+        forward0 [list $west_block $forward_y] \
+        forward1 [list [expr {$west_block + $forward_height + $gap}] $forward_y] \
+        forward2 [list $east_block $forward_y] \
+        forward3 [list [expr {$east_block + $forward_height + $gap}] $forward_y]
+}
+
+# Move a forward-metric block's west edge to the nearest place where a VDD strap stands the set inset
+# into it, on the site grid
+proc strap_aligned {x core_x0} {
+    global strap_pitch strap_offset forward_strap_inset site_width
+    set first [expr {$core_x0 + $strap_offset - $forward_strap_inset}]
+    set steps [expr {round(($x - $first) / $strap_pitch)}]
+    set aligned [expr {$first + $steps * $strap_pitch}]
+    expr {$core_x0 + round(($aligned - $core_x0) / $site_width) * $site_width}
+}
+
+# Outline size of a placed macro, turned where its orientation is
+proc placed_size {role} {
+    global macro_size macro_orient
+    lassign [dict get $macro_size $role] width height
+    if {[string match *90 [dict get $macro_orient $role]]} {
+        return [list $height $width]
+    }
+    list $width $height
 }
 
 proc keepouts {places core} {
-    global macro_size macro_halo
+    global macro_halo
     set boxes {}
     dict for {role place} $places {
         lassign $place x y
-        lassign [dict get $macro_size $role] width height
+        lassign [placed_size $role] width height
         lappend boxes [clip_box [grow_box [list $x $y [expr {$x + $width}] [expr {$y + $height}]] $macro_halo] $core]
     }
     return $boxes
@@ -82,8 +106,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set keepout_area [union_area [keepouts [stack_column {*}$core] $core]]
     set core_area [expr {$free_area + $keepout_area}]
 }
-if {$core_width < $symbol_width + $forward_inset + 2 * $macro_halo} {
-    error "core of $core_width um is narrower than the macro column"
+if {$core_width < $extrinsic_width * 2 + $macro_halo} {
+    error "core of $core_width um is narrower than the extrinsic pair"
+}
+if {$core_height < $symbol_height + $extrinsic_height + $forward_width + 4 * $macro_halo} {
+    error "core of $core_height um is lower than the macro column"
 }
 set margin_x [snap $core_margin $site_width]
 set margin_y [snap $core_margin $row_height]
