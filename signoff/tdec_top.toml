@@ -38,6 +38,9 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 # Hardened engine, four placements
+# Run the engine's sign-off with build below the project's root, as [vars] gives it. The sign-off
+# keeps the hashes of its inputs below the root alone, and this level finds the engine's run by the
+# hash of the gds named here.
 [[macro]]
 name = "tdec_engine"
 lef = "$build/tdec_engine/abstract/tdec_engine.lef"

@@ -1,6 +1,7 @@
 """Stream a routed DEF to GDS and merge in the GDS of every cell it places."""
 
 import argparse
+import hashlib
 import sys
 
 import klayout.db as db
@@ -51,8 +52,15 @@ def main():
     for cell in list(layout.top_cells()):
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
-    layout.write(args.out)
-    print(f"merge: wrote {args.out}, {sum(1 for _ in layout.each_cell())} cells")
+
+    # Write no time stamps, so that the same layout always gives the same file and the same hash,
+    # by which a sign-off run of this GDS is found again.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
+    with open(args.out, "rb") as stream:
+        digest = hashlib.sha256(stream.read()).hexdigest()
+    print(f"merge: wrote {args.out}, {sum(1 for _ in layout.each_cell())} cells, sha256 {digest}")
     return 0
 
 
