@@ -184,7 +184,7 @@ checks-test:
 	for test in tests/cases/*_bad/run.sh; do \
 		name=$$(basename $$(dirname $$test)); \
 		echo "check test: $$name"; \
-		WORK=$(BUILD)/tests/$$name TIMING_RUN="$(PNR_RUN)" bash $$test || status=1; \
+		BUILD=$(BUILD) WORK=$(BUILD)/tests/$$name TIMING_RUN="$(PNR_RUN)" bash $$test || status=1; \
 	done; \
 	exit $$status
 

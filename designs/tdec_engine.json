@@ -48,7 +48,9 @@
       "+test=backpressure",
       "+test=back_to_back",
       "+test=core_reset",
-      "+test=ring"
+      "+test=ring",
+      "+test=ring_short",
+      "+test=ring_long"
     ]
   },
   "spec": "doc/plan.rst",

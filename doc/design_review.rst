@@ -176,8 +176,11 @@ sign-off command gives them.
        Reset widths are stated.
      - ``tb/tdec_top_tb.sv +test=reset_sweep`` (ring resets across a
        register write) and ``+test=rewrite`` (a ring reset between shadow
-       writes, every burst checked for one whole entry). A ring reset swept
-       across the COMMIT write itself is not covered yet.
+       writes, every burst checked for one whole entry), and
+       ``+test=reset_commit`` (a ring reset and a core reset each stepped
+       over the edges around the COMMIT frame, every entry read back whole
+       old or whole new, run V1). A descriptor lookup in the very cycle of
+       a commit is met only by chance.
    * - DR-16
      - Balanced to 5.1 ns of insertion, the payload output registers would
        launch too late if the 3.9 ns output delay counted from the clock
@@ -204,7 +207,8 @@ sign-off command gives them.
        ``ring_clk`` cycles.
      - ``tb/tdec_top_tb.sv +test=ring_resets`` and
        ``tb/tdec_engine_tb.sv +test=ring`` (a frame in the first cycle after
-       the release). Frames broken short or run long are not covered yet.
+       the release), and ``+test=ring_short`` and ``+test=ring_long`` at
+       both levels (frames broken short and run long, run V1).
    * - DR-18
      - With ``test_mode`` at 1 every window-buffer gate opens on every
        pulse, in shift and in capture alike, so after any pulse all 32

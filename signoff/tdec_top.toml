@@ -92,3 +92,11 @@ reason = "ring node handshake: request and ring reset into core_clk, acknowledge
 scheme = "qualified"
 from = ["*u_ring_node.frame_head*", "*u_ring_node.frame_addr*", "*u_ring_node.frame_data*", "*u_ring_node.answer_data*", "*u_ring_node.answer_known*"]
 reason = "frame and answer registers hold still from before the request is raised until the acknowledge is seen, and are read only under the synchronized request or acknowledge"
+
+# Runs beyond the twelve that the design description holds
+# The bench check runs only those twelve. Coverage and mutants count these as well.
+[[extra_bench]]
+top = "tdec_top_tb"
+files = ["tb/tdec_top_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=reset_commit", "+test=ring_short", "+test=ring_long"]
