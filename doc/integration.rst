@@ -10,10 +10,14 @@ the payload leaves at the west end of the long leg, toward the packet
 processor. The block runs on one supply pair, VDD and VSS, which you connect on
 TopMetal2.
 
-Every figure here comes from the hand-off layout, run L8, and names the run
-that measured it. The record of each run is in ``runs/``. The block is not
-signed off. The top's sign-off (SO5) failed its DRC, LVS and levels checks, and the
-section `What was not checked`_ lists every open item that concerns you.
+Every figure here comes from the hand-off layout, run L13, or from the own
+checks on it, run F2, and names the run that measured it. The record of each
+run is in ``runs/``. The block is not signed off. The engine's whole
+sign-off of L13 (SO10) passed 29 checks and failed only its record check,
+because five figures that its configuration records are still those of L8
+and of the earlier crossing bound. The top's sign-off of L13 has not been
+run. The section `What was not checked`_ lists every open item that
+concerns you.
 
 Outline
 -------
@@ -24,56 +28,60 @@ um, counter-clockwise from the notch's lower right:
 =====  ============  ============
 Point  x (um)        y (um)
 =====  ============  ============
-1      2,277.60      0.00
-2      4,421.60      0.00
-3      4,421.60      3,393.48
-4      0.00          3,393.48
-5      0.00          1,646.74
-6      2,277.60      1,646.74
+1      2,267.04      0.00
+2      4,400.00      0.00
+3      4,400.00      3,378.36
+4      0.00          3,378.36
+5      0.00          1,639.18
+6      2,267.04      1,639.18
 =====  ============  ============
 
 =====================  ===========================  ==================
 Figure                 Value                        Run
 =====================  ===========================  ==================
-bounding box           4,421.6 x 3,393.48 um,       L8
-                       15.005 mm2, 1.303:1
-notch                  2,277.6 x 1,646.74 um,       L8
-                       3.751 mm2, 25.0% of the box
-outline                11.254 mm2                   L8
+bounding box           4,400.0 x 3,378.36 um,       L13
+                       14.865 mm2, 1.302:1
+notch                  2,267.04 x 1,639.18 um,      L13
+                       3.716 mm2, 25.0% of the box
+outline                11.149 mm2                   L13
 =====================  ===========================  ==================
 
 The outline misses the specification's 7 mm2, because each engine is
-2.37 mm2 against the 1.45 mm2 planned. This stands open for review under DR-9
-(``doc/design_review.rst``), so the figures may still change.
+2.346 mm2 (1,440.0 x 1,629.18 um) against a budget of 1.452 mm2. This stands
+open for review under DR-9 (``doc/design_review.rst``), so the figures may
+still change.
 
 The block's own DEF and GDS take the whole bounding box as their outline
 (``DIEAREA`` and the boundary layer 189/4). In the DEF the notch is closed to
-placement and obstructed on Metal1 to TopMetal2, and no shape of the L8 GDS
-lies in it. The subsystem LEF of the hand-off (``tdec_top.lef``) keeps the
-box as its size and draws the L on the OVERLAP layer and in the blockage of
-every layer, with the notch open. The cells in the rows along the south and
-west edges draw their wells and rails, and the top block its TopMetal1 stubs,
-up to 0.24 um west of x = 0 and 0.63 um south of y = 0, so the GDS extends
-from (-0.24, -0.63) to (4,421.6, 3,393.48). Keep your own shapes clear of
-that box by the layer spacing.
+placement and obstructed on Metal1 to TopMetal2. The subsystem LEF of the
+hand-off (``tdec_top.lef``) keeps the box as its size and draws the L on the
+OVERLAP layer and in the blockage of Metal1 to TopMetal2, with the notch open.
+The GDS extends from (-0.24, -0.63) to (4,400.0, 3,378.36). The cells along
+the west edge of the band and along the notch's east edge, above the burst
+store, draw their wells up to 0.24 um beyond those edges, so NWell and pSD
+shapes of L13 lie in the notch between x = 2,266.80 and 2,267.04 um, from
+y = 804.75 to 1,638.77 um. The top block's supply stubs on its south edge
+reach 0.63 um below y = 0 on TopMetal1, and the subsystem LEF's blockages
+include them. Keep your own shapes clear of these by the layer spacing.
 
 The block is arranged as follows.
 
 ==================  ========================  ========================  ==========================================
 Region              x (um)                    y (um)                    Contents
 ==================  ========================  ========================  ==========================================
-engines 0, 1, 2     0.0, 1,487.2, 2,974.4,    1,746.74 to 3,383.48      ``u_engine0`` to ``u_engine2``, R0, ports
-                    each 1,447.2 wide                                   on their south edges
-top band            0.0 to 4,421.6            1,646.74 to 1,746.74      dispatch and result buses, ring, clock
+engines 0, 1, 2     0.0, 1,480.0, 2,960.0,    1,739.18 to 3,368.36      ``u_engine0`` to ``u_engine2``, R0, ports
+                    each 1,440.0 wide                                   on their south edges
+top band            0.0 to 4,400.0            1,639.18 to 1,739.18      dispatch and result buses, ring, clock
                                                                         trunk, payload output registers
-top block           2,277.6 to 2,934.4        0.0 to 1,646.74           input, normalization, dispatch, merge,
+top block           2,267.04 to 2,920.0       0.0 to 1,639.18           input, normalization, dispatch, merge,
                                                                         registers, burst store
-burst store         2,277.6 and 2,743.06      0.0 to 784.48             two 512x64 SRAMs, R90 and R90 mirrored
-engine 3            2,974.4 to 4,421.6        10.0 to 1,646.74          ``u_engine3``, MX, ports on its north edge
-channels, long leg  1,447.2 to 1,487.2 and    1,746.74 to 3,393.48      40 um wide, no cells
-                    2,934.4 to 2,974.4
-channel, short leg  2,934.4 to 2,974.4        0.0 to 1,646.74           40 um wide, no cells
-notch               0.0 to 2,277.6            0.0 to 1,646.74           the demodulator
+burst store         2,267.04 to 2,458.38 and  0.0 to 784.48             two 512x64 SRAMs, R90 and R90 mirrored
+                    2,728.66 to 2,920.0
+engine 3            2,960.0 to 4,400.0        10.0 to 1,639.18          ``u_engine3``, MX, ports on its north edge
+channels, long leg  1,440.0 to 1,480.0 and    1,739.18 to 3,378.36      40 um wide, no cells
+                    2,920.0 to 2,960.0
+channel, short leg  2,920.0 to 2,960.0        0.0 to 1,639.18           40 um wide, no cells
+notch               0.0 to 2,267.04           0.0 to 1,639.18           the demodulator
 ==================  ========================  ========================  ==========================================
 
 Pins
@@ -81,9 +89,9 @@ Pins
 
 Every signal pin is a Metal3 rectangle. 139 pins stand in one column on the
 notch's east edge, and the 40 payload pins stand on the block's west edge, in
-the band.
+the band (L13).
 
-The notch pins are 2.0 x 0.42 um with their centres at x = 2,278.84 um, so
+The notch pins are 2.0 x 0.42 um with their centres at x = 2,268.28 um, so
 they begin 0.24 um east of the notch edge, because the router takes the
 notch's obstruction for metal. They follow each other at a pitch of 2.52 um
 from the inner corner down, in the order below. Each bus runs from bit 0 at
@@ -92,46 +100,48 @@ the north end to its highest bit at the south end.
 ======================  ====  ================  ================
 Pins                    Bits  First y (um)      Last y (um)
 ======================  ====  ================  ================
-``core_clk``            1     1,644.22
-``ring_clk``            1     1,641.70
-``core_rst_n``          1     1,639.18
-``ring_rst_n``          1     1,636.66
-``sym_valid``           1     1,634.14
-``sym_ready``           1     1,631.62
-``sym_last``            1     1,629.10
-``sym_data[31:0]``      32    1,626.58          1,548.46
-``desc_valid``          1     1,545.94
-``desc_ready``          1     1,543.42
-``desc_data[31:0]``     32    1,540.90          1,462.78
-``ring_in_valid``       1     1,460.26
-``ring_in_data[7:0]``   8     1,457.74          1,440.10
-``ring_out_valid``      1     1,437.58
-``ring_out_data[7:0]``  8     1,435.06          1,417.42
-``test_mode``           1     1,414.90
-``scan_en``             1     1,412.38
-``scan_in[22:0]``       23    1,409.86          1,354.42
-``scan_out[22:0]``      23    1,351.90          1,296.46
+``core_clk``            1     1,636.66
+``ring_clk``            1     1,634.14
+``core_rst_n``          1     1,631.62
+``ring_rst_n``          1     1,629.10
+``sym_valid``           1     1,626.58
+``sym_ready``           1     1,624.06
+``sym_last``            1     1,621.54
+``sym_data[31:0]``      32    1,619.02          1,540.90
+``desc_valid``          1     1,538.38
+``desc_ready``          1     1,535.86
+``desc_data[31:0]``     32    1,533.34          1,455.22
+``ring_in_valid``       1     1,452.70
+``ring_in_data[7:0]``   8     1,450.18          1,432.54
+``ring_out_valid``      1     1,430.02
+``ring_out_data[7:0]``  8     1,427.50          1,409.86
+``test_mode``           1     1,407.34
+``scan_en``             1     1,404.82
+``scan_in[22:0]``       23    1,402.30          1,346.86
+``scan_out[22:0]``      23    1,344.34          1,288.90
 ======================  ====  ================  ================
 
 The payload pins are 0.72 x 0.20 um, from x = 0 to 0.72 um, at a pitch of
-0.84 um from y = 1,674.54 to 1,714.02 um, with one gap of 7.56 um between
-1,687.14 and 1,694.70 um. The pin placer chose their order, which is the
-following, from north to south, read from the DEF of L8:
+0.84 um from y = 1,669.50 to 1,703.94 um, with one gap of 2.52 um between
+1,671.18 and 1,673.70 um. The pin placer chose their order, which is the
+following, from north to south, read from the DEF of L13:
 
 ========  ===================  ========  ===================  ========  ===================  ========  ===================
 y (um)    Pin                  y (um)    Pin                  y (um)    Pin                  y (um)    Pin
 ========  ===================  ========  ===================  ========  ===================  ========  ===================
-1,714.02  ``pay_tdata[14]``    1,705.62  ``pay_tdata[15]``    1,697.22  ``pay_tdata[22]``    1,682.10  ``pay_tdata[17]``
-1,713.18  ``pay_tdata[29]``    1,704.78  ``pay_tdata[30]``    1,696.38  ``pay_tkeep[1]``     1,681.26  ``pay_tdata[5]``
-1,712.34  ``pay_tdata[10]``    1,703.94  ``pay_tkeep[0]``     1,695.54  ``pay_tdata[23]``    1,680.42  ``pay_tdata[31]``
-1,711.50  ``pay_tdata[26]``    1,703.10  ``pay_tvalid``       1,694.70  ``pay_tdata[7]``     1,679.58  ``pay_tdata[1]``
-1,710.66  ``pay_tdata[25]``    1,702.26  ``pay_tlast``        1,687.14  ``pay_tdata[13]``    1,678.74  ``pay_tdata[18]``
-1,709.82  ``pay_tdata[20]``    1,701.42  ``pay_tready``       1,686.30  ``pay_tdata[3]``     1,677.90  ``pay_tdata[11]``
-1,708.98  ``pay_tdata[4]``     1,700.58  ``pay_tdata[24]``    1,685.46  ``pay_tdata[2]``     1,677.06  ``pay_tdata[27]``
-1,708.14  ``pay_tdata[9]``     1,699.74  ``pay_tuser``        1,684.62  ``pay_tdata[0]``     1,676.22  ``pay_tdata[19]``
-1,707.30  ``pay_tdata[8]``     1,698.90  ``pay_tkeep[3]``     1,683.78  ``pay_tdata[6]``     1,675.38  ``pay_tdata[28]``
-1,706.46  ``pay_tdata[12]``    1,698.06  ``pay_tkeep[2]``     1,682.94  ``pay_tdata[16]``    1,674.54  ``pay_tdata[21]``
+1,703.94  ``pay_tdata[13]``    1,695.54  ``pay_tdata[5]``     1,687.14  ``pay_tdata[26]``    1,678.74  ``pay_tdata[3]``
+1,703.10  ``pay_tdata[7]``     1,694.70  ``pay_tdata[15]``    1,686.30  ``pay_tdata[30]``    1,677.90  ``pay_tdata[0]``
+1,702.26  ``pay_tdata[9]``     1,693.86  ``pay_tdata[14]``    1,685.46  ``pay_tlast``        1,677.06  ``pay_tdata[4]``
+1,701.42  ``pay_tdata[1]``     1,693.02  ``pay_tvalid``       1,684.62  ``pay_tdata[27]``    1,676.22  ``pay_tdata[8]``
+1,700.58  ``pay_tdata[11]``    1,692.18  ``pay_tready``       1,683.78  ``pay_tdata[16]``    1,675.38  ``pay_tdata[23]``
+1,699.74  ``pay_tdata[22]``    1,691.34  ``pay_tkeep[3]``     1,682.94  ``pay_tkeep[1]``     1,674.54  ``pay_tdata[18]``
+1,698.90  ``pay_tdata[24]``    1,690.50  ``pay_tkeep[2]``     1,682.10  ``pay_tdata[25]``    1,673.70  ``pay_tdata[17]``
+1,698.06  ``pay_tdata[21]``    1,689.66  ``pay_tuser``        1,681.26  ``pay_tdata[20]``    1,671.18  ``pay_tdata[28]``
+1,697.22  ``pay_tdata[10]``    1,688.82  ``pay_tkeep[0]``     1,680.42  ``pay_tdata[2]``     1,670.34  ``pay_tdata[31]``
+1,696.38  ``pay_tdata[6]``     1,687.98  ``pay_tdata[29]``    1,679.58  ``pay_tdata[19]``    1,669.50  ``pay_tdata[12]``
 ========  ===================  ========  ===================  ========  ===================  ========  ===================
+
+The supply pins are listed under `Power`_.
 
 The ports, their protocols and their registers are specified in
 *Thuban-TDEC interface*. Every output comes from a register, and every input
@@ -159,6 +169,11 @@ The resets are asynchronous inputs. In functional mode the path from each
 reset pin to the synchronizers of every level is bounded to 7.81 ns and has no
 hold check.
 
+In scan shift the crossings between the two clocks are bounded to one shift
+period, 25 ns. That bound covers the path from ``ring_rst_n`` to each
+engine's core-side ring reset synchronizer, which runs through the reset
+bypass while ``test_mode`` is 1.
+
 Clocks
 ------
 
@@ -175,27 +190,85 @@ block's pin, within the skew limit. Otherwise the difference comes off the
 2.8 ns and 3.9 ns budgets. The ring master's clock counts the same way from
 the ``ring_clk`` arrival.
 
-=============================================  =========  =========  =========  ===============
-Figure                                         Slow       Typical    Fast       Run
-=============================================  =========  =========  =========  ===============
-mean ``core_clk`` arrival, top's registers     2.406 ns   1.510 ns   1.006 ns   SO5
-mean ``ring_clk`` arrival, top's registers     1.234 ns   0.786 ns   0.530 ns   SO5
-mean ``core_clk`` arrival, top's flip-flops,   2.273 ns              0.972 ns   F1
-hand-off SPEF
-``core_clk`` at the engines' clock ports       0.746 to              0.339 to   F1
-                                               0.843 ns              0.388 ns
-``core_clk`` insertion, latest sink            2.789 ns              1.356 ns   F1
-(limit 5.1 ns)
-``core_clk`` skew over all flip-flops and      0.603 ns              0.368 ns   F1
-SRAM clock pins (limit 0.7 ns)
-=============================================  =========  =========  =========  ===============
+The figures below are from the two-level clock report of the hand-off
+(``clock_slow.rpt`` and ``clock_fast.rpt``), which times both levels flat on
+the hand-off SPEF (F2). Every row of the report is met at both corners.
 
-SO5's figures rest on the sign-off's own extraction at each corner, and F1's
-on the hand-off SPEF, which holds one nominal extraction. The two-level clock
-report (``scripts/clock_report.tcl``) gives every share of the skew. Two
-shares miss their allocation: the flip-flops within an engine spread over
-0.456 ns at the slow corner against 0.25 ns, and the engines and the top
-differ by 0.102 ns at the fast corner against 0.10 ns.
+=============================================  =========  =========  ===============
+Figure                                         Slow       Fast       Run
+=============================================  =========  =========  ===============
+mean ``core_clk`` arrival, top's flip-flops    2.199 ns   0.994 ns   F2
+``core_clk`` at the engines' clock ports       0.700 to   0.318 to   F2
+(early to late)                                0.859 ns   0.376 ns
+spread of the mean port arrivals               0.065 ns   0.013 ns   F2
+``core_clk`` insertion, latest sink            2.464 ns   1.093 ns   F2
+(limit 5.1 ns)
+``core_clk`` skew over all 33,648 flip-flops   0.317 ns   0.122 ns   F2
+and SRAM clock pins (limit 0.7 ns)
+spread within the top (share 0.25 ns)          0.084 ns   0.059 ns   F2
+spread within each engine (share 0.25 ns)      0.149 ns   0.079 ns   F2
+engines against each other and the top         0.046 ns   0.011 ns   F2
+(share 0.10 ns)
+SRAM clock ahead of its registers              0.133 to   0.055 to   F2
+(0 to 0.3 ns)                                  0.189 ns   0.080 ns
+=============================================  =========  =========  ===============
+
+The hand-off SPEF holds one nominal extraction, so these figures lack the
+sign-off's RC corners. The typical corner was not reported.
+
+Engine port budgets
+-------------------
+
+The hand-off's budget tables (``port_budgets_slow.txt`` and
+``port_budgets_fast.txt``) split each engine port's path between the engine
+and the top, in functional mode, and measure each side on flat timing of
+both levels of L13. ``make handoff`` wrote them from the same inputs as F2.
+Each budget counts from the clock at the engine's own reference register,
+whose arrival is given below. For an input the budget is the latest arrival at the engine's pin that
+the engine's constraints allow. For an output it is the earliest time at
+which the top may require the data at the pin. A margin is positive where
+the layout keeps within the budget, and the table gives the worst of the four
+engines. Every minimum budget is 0 ns.
+
+====================  =====  =========  =====  ===========  ======================  ==================
+Port group            Dir    Clock      Bits   Max budget   Late margin,            Early margin,
+                                                            slow / fast             slow / fast
+====================  =====  =========  =====  ===========  ======================  ==================
+``disp_data``         in     core_clk   64     5.0 ns       2.142 / 3.848           0.823 / 0.338
+``disp_last``         in     core_clk   1      5.0 ns       2.910 / 4.094           1.271 / 0.490
+``disp_valid``        in     core_clk   1      5.0 ns       3.210 / 4.243           0.230 / 0.106
+``res_ready``         in     core_clk   1      5.0 ns       2.987 / 4.162           0.248 / 0.114
+``ring_in_data``      in     ring_clk   8      18.0 ns      15.681 / 17.031         0.414 / 0.167
+``ring_in_valid``     in     ring_clk   1      18.0 ns      15.982 / 17.153         0.425 / 0.171
+``scan_in``           in     core_clk   4      5.0 ns       **-1.057 / -0.478**     0.132 / 0.058
+``scan_in``           in     ring_clk   1      5.0 ns       **-1.323 / -0.571**     0.387 / 0.146
+``disp_ready``        out    core_clk   1      2.81 ns      3.034 / 4.077           0.329 / 0.075
+``res_data``          out    core_clk   32     2.81 ns      2.879 / 4.014           0.078 / 0.029
+``res_last``          out    core_clk   1      2.81 ns      3.273 / 4.155           0.095 / 0.030
+``res_status``        out    core_clk   1      2.81 ns      3.395 / 4.217           0.195 / 0.071
+``res_valid``         out    core_clk   1      2.81 ns      3.223 / 4.157           0.245 / 0.081
+``ring_out_data``     out    ring_clk   8      22.0 ns      15.815 / 16.976         0.408 / 0.132
+``ring_out_valid``    out    ring_clk   1      22.0 ns      16.160 / 17.118         0.412 / 0.132
+``scan_out``          out    core_clk   4      2.81 ns      **-1.547 / -0.795**     0.143 / 0.001
+``scan_out``          out    ring_clk   1      35.0 ns      **-1.455 / -0.750**     0.239 / 0.065
+====================  =====  =========  =====  ===========  ======================  ==================
+
+The scan ports exceed their functional budgets at both corners. The top's
+own constraints give its scan ports 5 ns of external delay, which is the
+whole top share of these paths, so the wire from the pin to each engine has
+no share left. The paths through these ports are timed flat and pass in both
+modes (F2), so the miss lies in the split of the budget. The dispatch,
+result and ring ports keep within their budgets at both corners, with at
+least 0.029 ns of early margin.
+
+==========  ===================================  ========  ========  ===============
+Clock       Engine reference register            Slow      Fast      Run
+==========  ===================================  ========  ========  ===============
+core_clk    ``u_load.u_sym_mem.wdata_q[6]``      2.184 to  0.983 to  L13, hand-off
+                                                 2.230 ns  0.990 ns
+ring_clk    ``u_ring_node.frame_data[22]``       1.167 to  0.521 to  L13, hand-off
+                                                 1.214 ns  0.558 ns
+==========  ===================================  ========  ========  ===============
 
 Power
 -----
@@ -207,8 +280,10 @@ the slow corner at 1.08 V and the fast one at 1.32 V.
 =======  ===================  =============================================================
 Level    Signals              Grid
 =======  ===================  =============================================================
-engine   Metal1 to Metal5     Metal1 rails, TopMetal1 straps 4 um wide at a 50 um pitch,
-                              which are its supply pins, and Metal5 straps over every SRAM
+engine   Metal1 to Metal5     Metal1 rails, TopMetal1 straps 4 um wide, 34.1 um apart on
+                              each rail (42 a rail), which are its supply pins, Metal5
+                              straps over the symbol and extrinsic SRAMs, and the
+                              forward-metric SRAMs joined to the TopMetal1 straps directly
 top      Metal1 to TopMetal1  Metal1 rails, TopMetal1 strap pairs at a 50 um pitch in the
                               band, the channels and the top block, TopMetal1 straps at a
                               25 um pitch over the burst store, and TopMetal2 straps over
@@ -216,45 +291,44 @@ top      Metal1 to TopMetal1  Metal1 rails, TopMetal1 strap pairs at a 50 um pit
 =======  ===================  =============================================================
 
 You connect the chip's grid to the block's TopMetal2 straps. They run east to
-west, 8 um wide, 68 a rail at a pitch of 50 um. Over the short leg they span
-x = 2,282.6 to 4,421.28 um, and from the band up they span the full width.
+west, 8 um wide, at a pitch of 50 um. Over the short leg they span
+x = 2,272.04 to 4,399.68 um, and from the band up they span x = 0 to
+4,399.68 um (L13).
 
-=====  ==================================  ==========================================
-Rail   Strap centres in the short leg (y)  Strap centres in the band and long leg (y)
-=====  ==================================  ==========================================
-VDD    10 to 1,610 um, 33 straps           1,660 to 3,360 um, 35 straps
-VSS    35 to 1,635 um, 33 straps           1,685 to 3,385 um, 35 straps
-=====  ==================================  ==========================================
+=====  ==================================  ==========================================  ===========
+Rail   Strap centres in the short leg (y)  Strap centres in the band and long leg (y)  Pin shapes
+=====  ==================================  ==========================================  ===========
+VDD    10 to 1,610 um, 33 straps           1,660 to 3,360 um, 35 straps                103
+VSS    35 to 1,635 um, 33 straps           1,685 to 3,335 um, 34 straps                101
+=====  ==================================  ==========================================  ===========
 
-The DEF also lists TopMetal1 stubs on the south edge of the top block and
-Metal1 rail ends on the west edge of the band as supply pins. The
-sign-off fed each rail at its 103 TopMetal2 pin shapes alone, so connect on
-TopMetal2 and reach every strap. Inside the block the straps land on each
-engine's TopMetal1 straps over the engine, on the top's TopMetal1 straps and
-from there on the Metal1 rails elsewhere, and over the burst store on the
-TopMetal1 straps that cross the SRAMs' Metal4 supply pins.
+The DEF also lists TopMetal1 stubs on the south edge of the top block (15 for
+VDD, 16 for VSS) and Metal1 rail ends on the west edge of the band (12 and 11)
+as supply pins. Connect on TopMetal2 and reach every strap, because the
+top's sign-off on L8 (SO5) fed each rail at its TopMetal2 pin shapes alone. Inside the
+block the straps land on each engine's TopMetal1 straps over the engine, on
+the top's TopMetal1 straps and from there on the Metal1 rails elsewhere, and
+over the burst store on the TopMetal1 straps that cross the SRAMs' Metal4
+supply pins.
 
 The specification limits static IR drop to 3% per rail and shares it, 1.5%
 an engine and 1.5% the top, because the drops of the two levels add. Your
 chip grid's own drop to the straps is outside these figures, which the
-sign-off measured at the typical corner with ideal supplies on the straps.
+sign-off measures at the typical corner with ideal supplies on the level's
+pins.
 
 =============  ======  =============================  ========
 Level          Share   Measured, VDD / VSS            Run
 =============  ======  =============================  ========
-engine         1.5%    0.056% / 0.043%                SO6
-top            1.5%    0.041% / 0.050%                SO5
-both levels    3%      0.097% / 0.093%                F1
+engine         1.5%    0.037% / 0.027%                SO10
+top            1.5%    not measured                   none
+both levels    3%      not measured                   none
 =============  ======  =============================  ========
 
-SO5's drop analysis gave each engine 0 W, because the engine's timing view
-holds no power. With each engine's 102.75 mW added, the top's drop stayed at
-0.041% and 0.050% (F1), because that current enters the ideal supplies on the
-TopMetal2 straps just above the engines' pins. The drop that the engines'
-current causes in your grid is therefore yours to budget. The workload power
-is 102.75 mW an engine (SO6) and 24.78 mW for the top's own cells (SO5),
-435.78 mW in all at the typical corner, and the sign-off marks the top's
-power and drop as estimates.
+The top's drop and the sum over both levels (``scripts/ir_total.py``) wait
+for the top's sign-off of L13. The workload power is 97.23 mW an engine at
+the typical corner (SO10). The power of the top's own cells was not measured
+on L13.
 
 Resets
 ------
@@ -291,6 +365,7 @@ After a core reset you must write and commit every waveform entry again.
 *Thuban-TDEC interface*, section Resets, gives the outcome of a frame that
 meets a reset, and the first accesses after each reset.
 
+
 Test
 ----
 
@@ -303,8 +378,9 @@ output delay, and the SRAM enables are held off. Every flip-flop is a scan
 flip-flop, and no chain mixes clocks.
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, both on the notch edge.
-The lengths are from the layout's chain report
-(``build/tdec_top/reports/scan_chains.txt``, L8).
+The lengths are from the layout's chain reports
+(``tdec_top/reports/scan_chains.txt`` and
+``tdec_engine/reports/scan_chains.txt`` of the build, L13).
 
 ==========================  =========  ======================  ==========  ============
 Chains                      Clock      Through                 Length      Flip-flops
@@ -315,10 +391,10 @@ Chains                      Clock      Through                 Length      Flip-
 22                          ring_clk   top                     99          99
 ==========================  =========  ======================  ==========  ============
 
-``scripts/scan_shift.py`` shifted through all 23 chains of the routed netlist
-in simulation with no wrong bit (F1). Only shift is constrained. Capture with
-``scan_en`` at 0 and ``test_mode`` at 1 is not timed, and no test patterns
-were made.
+``scripts/scan_shift.py`` shifted through all 23 chains of the routed
+netlist, and through the 5 chains of one engine alone, in simulation with no
+wrong bit (F2). Only shift is constrained. Capture with ``scan_en`` at 0 and
+``test_mode`` at 1 is not timed, and no test patterns were made.
 
 The SRAM wrappers (``rtl/common/tdec_sram_*.sv``) tie off the macros' test and
 delay pins. No BIST pin of any SRAM reaches a port of the block, so the
@@ -348,6 +424,7 @@ memory arrays can be tested only through the decoder's function.
      - its register, gated by ``scan_en``
      - held off while ``scan_en`` is 1
 
+
 Keep-outs
 ---------
 
@@ -355,41 +432,51 @@ The block routes signals on Metal1 to TopMetal1 over the whole L, and each
 engine obstructs Metal1 to TopMetal1 over its full outline. Route none of your
 wires over the block on these layers. TopMetal2 over the L carries the
 block's supply straps, so use it only to connect them. The notch is free for
-the demodulator, and the notch pins stand 0.24 um inside the block, so your
+the demodulator, apart from the well shapes within 0.24 um of its east edge
+(see `Outline`_). The notch pins stand 0.24 um inside the block, so your
 wires to them cross the notch edge on Metal3.
 
 Hand-off files
 --------------
 
 ``make handoff`` collects the views of a build's ECO sets into one folder
-(``$(BUILD)/handoff`` by default) with a manifest that names, for each file,
-the build it came from, the commit and the command that made it
-(``flow/handoff.mk`` and ``flow/handoff/``).
+(``$(BUILD)/handoff`` by default, or ``HANDOFF_DIR``) with a manifest,
+``manifest.tsv``, that names for each file its size, its checksum, the build
+it came from, the commit and the command that made it (``flow/handoff.mk``
+and ``flow/handoff/``). The views of L13 were made by ``make handoff`` from
+the L13 build at 4 layout threads, and the manifest check passed with 30
+views. The manifest names the commit of the working tree at the time of the
+hand-off, while both levels of L13 were laid out at commit ``3416e76``.
 
 ===================================  ===============================================  ==============================================================
 View                                 Files                                            How it is made
 ===================================  ===============================================  ==============================================================
-GDS of the engine                    ``tdec_engine.gds``                              the engine's ECO stage
-GDS of the top, merged               ``tdec_top.gds``                                 the top's ECO stage, which merges the four engines' and the
-                                                                                      SRAMs' GDS into it (``flow/finish/merge_gds.py``)
-LEF of the engine                    ``tdec_engine.lef``                              ``flow/abstract/abstract.tcl`` on the engine's ECO database
-LEF of the subsystem                 ``tdec_top.lef``                                 an abstract of the top's ECO database: the L, the pins and the
-                                                                                      blockages by layer
-Liberty of the engine                ``tdec_engine_slow.lib``, ``_typ``, ``_fast``    ``flow/abstract/abstract.tcl``, one session a corner
-Liberty of the subsystem             ``tdec_top_slow.lib``, ``_typ``, ``_fast``       one session a corner on the top's ECO database, with the
-                                                                                      engine's view and the top's SPEF of that corner
-flat netlist                         ``tdec_top_flat.v``, ``tdec_top_flat_power.v``   the top's ECO netlist with the engine module once, without
-                                                                                      and with supply pins
-netlists of each level               ``LEVEL.v``, ``LEVEL_power.v``                   the ECO stage of each level
-SPEF of each level                   ``LEVEL_slow.spef``, ``LEVEL_fast.spef``         the ECO stage of each level, one nominal extraction in both
-SDC of each level and mode           ``LEVEL_func.sdc``, ``LEVEL_scan_shift.sdc``     written from ``constraints/`` in a session of each mode
-engine port budgets                  ``port_budgets_slow.txt``, ``_fast``             derived from both levels' constraints and measured at the
-                                                                                      engine ports by flat timing
+GDS of the engine                    ``tdec_engine.gds``                              copied from the engine's ECO stage
+GDS of the top, merged               ``tdec_top.gds``                                 copied from the top's ECO stage, which merges the four engines'
+                                                                                      and the SRAMs' GDS into it (``flow/finish/merge_gds.py``)
+LEF of the engine                    ``tdec_engine.lef``                              copied from the engine's abstract (``flow/abstract/abstract.tcl``)
+LEF of the subsystem                 ``tdec_top.lef``                                 ``flow/handoff/lef.tcl`` on the top's ECO database: the L, the
+                                                                                      pins and the blockages by layer
+Liberty of the engine                ``tdec_engine_slow.lib``, ``_typ``, ``_fast``    copied from the engine's abstract, one session a corner
+Liberty of the subsystem             ``tdec_top_slow.lib``, ``_typ``, ``_fast``       ``flow/handoff/liberty.tcl``, one session a corner on the top's
+                                                                                      ECO database, with the engine's view and the top's SPEF of
+                                                                                      that corner
+netlists of each level               ``LEVEL.v``, ``LEVEL_power.v``                   copied from the ECO stage of each level
+flat netlist                         ``tdec_top_flat.v``, ``tdec_top_flat_power.v``   ``flow/handoff/netlist.tcl``: the top's ECO netlist with the
+                                                                                      engine module once, without and with supply pins
+SPEF of each level                   ``LEVEL_slow.spef``, ``LEVEL_fast.spef``         copied from the ECO stage of each level, one nominal extraction
+                                                                                      in both
+SDC of each level and mode           ``LEVEL_func.sdc``, ``LEVEL_scan_shift.sdc``     ``flow/handoff/sdc.tcl``, written from ``constraints/`` in a
+                                                                                      session of each mode
+engine port budgets                  ``port_budgets_slow.txt``, ``_fast``             ``flow/handoff/budgets.tcl``, derived from the engine's
+                                                                                      constraints and measured at the engine ports by flat timing
 two-level clock report               ``clock_slow.rpt``, ``clock_fast.rpt``, and      ``scripts/clock_report.tcl`` on both levels flat
                                      ``clock_slow_sinks.rpt``, ``_fast``
 ===================================  ===============================================  ==============================================================
 
-The subsystem's Liberty rests on the engine's timing view, an abstract, so its
+LEVEL is ``tdec_engine`` or ``tdec_top``. The logs of every step stand in
+``logs/``, with ``logs/records.tsv`` as the manifest's source. The
+subsystem's Liberty rests on the engine's timing view, an abstract, so its
 figures are estimates. Time the block flat where you can, with the netlists
 and SPEF above and each engine's SPEF read at its instance, as
 ``scripts/flat_session.tcl`` does.
@@ -397,22 +484,28 @@ and SPEF above and each engine's SPEF read at its instance, as
 What was not checked
 --------------------
 
-- The top's sign-off (SO5) failed DRC on Metal1 and Metal2 spaces between
-  touching SRAMs inside each engine (201 M1.b and 2,576 M2.b markers an
-  engine), and its LVS and levels checks found no engine run on the engine's
-  GDS. The engine alone passes (SO6). Every open item stands in
+- The top's sign-off of L13 has not been run, so DRC, LVS, antennas, the
+  grid, IR drop and the sign-off's own timing of L13 are unjudged at the
+  top. The engine's run (SO10) ended in SIGNOFF FAIL on its record check
+  alone, with setup slack +0.295 ns and hold slack +0.088 ns, DRC and LVS
+  clean with the kit's SRAMs as black boxes. Every open item stands in
   ``signoff/pending`` with its figure.
-- Flat timing passes in functional mode at both corners and in scan shift at
-  the fast one, and fails scan shift setup at the slow corner by 1.117 ns, on
-  the path from ``ring_rst_n`` to each engine's ring reset synchronizer (F1).
-- The hand-off SPEF carries one nominal extraction at both corners. On the
-  sign-off's own extraction the flat functional setup slack falls from
-  +0.178 to +0.072 ns at the slow corner, and the hold slack from +0.078 to
-  +0.004 ns at the fast one (F1).
-- The typical corner, crosstalk and scan capture were not timed flat.
-- IR drop was computed for each level with ideal supplies on its pins, not
-  over both levels at once and not from your grid. Current density was not
-  judged.
-- The kit's extra DRC rules were left out of sign-off, and the GDS holds no
+- On L8 the top's DRC found 24,576 off-grid pin markers wholly inside the
+  kit's SRAMs in the engines (SO5). ``signoff/pending`` lists them as a fault
+  of the command. Run SO9 traced them to the top's run not finding the
+  engine's own run, so that it read the engine whole. No DRC of the top has
+  been run since, so it is not shown that they are gone.
+- The static IR drop of L13 was measured for the engine alone (SO10). No drop
+  was computed over both levels or from your grid, and current density was
+  not judged.
+- The scan ports miss their functional port budgets by up to 1.547 ns at the
+  slow corner (L13, hand-off), while flat timing through them passes.
+- The hand-off SPEF carries one nominal extraction at both corners, and flat
+  timing of L13 on the sign-off's own extraction was not run. On L8 that
+  extraction took 0.106 ns off the flat setup slack and 0.074 ns off the hold
+  slack (F1).
+- The typical corner, crosstalk, pulse width and scan capture were not timed
+  flat.
+- The kit's extra DRC rules are left out of sign-off, and the GDS holds no
   metal fill.
-- The outline is 11.254 mm2 against the specification's 7 mm2 (DR-9).
+- The outline is 11.149 mm2 against the specification's 7 mm2 (DR-9).

@@ -15,8 +15,10 @@ the scripts of that run name the build folder by its absolute path:
 
    set ::so::def "/var/cache/tdec/build/tdec_engine/eco/tdec_engine.def"
 
-The same engine run with ``-D build=build``, as ``[vars]`` and the Makefile
-give it, records both layout files:
+An engine run with ``-D build=build``, as ``[vars]`` and the Makefile give
+it, records both layout files (see below for the run). A ``build`` that is a
+link out of the checkout serves, because the command compares the paths as
+they are written:
 
 .. code-block:: text
 
@@ -76,20 +78,34 @@ top's GDS in it was merged again with the changed script.
    OPEN  levels       0 of 1 items passed, 1 s
            fail tdec_engine: /var/cache/tdec/lvsdev/build/signoff/tdec_engine/report.json says PARTIAL [open: ...]
 
+The same two checks on the same copy, with the SO6 report put back in place
+of the new one, failed as SO8 did (lvs 826 s):
+
+.. code-block:: text
+
+   ERROR lvs          11 of 12 items passed, 826 s
+           error inside/tdec_engine: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+   FAIL  levels       0 of 1 items passed, 1 s
+           fail tdec_engine: no run of its own has judged this GDS; see 'signoff help levels'
+
 .. list-table::
    :header-rows: 1
 
    * - Item
      - SO8
-     - SO9
+     - SO9, SO6 report
+     - SO9, new engine report
    * - lvs ``inside/tdec_engine``
      - error, nothing shows that this macro is clean
+     - the same
      - passes, the engine is a black box that passed in its own run
    * - lvs, the other 11 items
      - pass
      - pass
+     - pass
    * - levels ``tdec_engine``
      - no run of its own has judged this GDS
+     - the same
      - the engine's run is found, and says PARTIAL
 
 LVS now fails only on its pending row, under which nothing fails. levels
@@ -110,8 +126,10 @@ All three SRAMs have a ``[[macro]]`` entry in both configurations, so none
 is missing there. The 24,576 ``metal1_pin_Offgrid`` markers lie in the
 SRAMs of the engines (4,096 in the 512x32 pairs, 4,096 in the 512x64 and
 16,384 in the 64x64 ones) and none in the top's two burst stores. The
-command takes for black boxes the macros that the judged level places, and
-a macro of the project's own whose run passed drc and lvs on the same GDS.
+command takes for black boxes the kit's macros that the judged level places
+itself, and a macro of the project's whose own run passed drc and lvs on the
+same GDS file. The 512x64 SRAMs inside the engines were checked although the
+top's own two were not.
 In SO5 the engine was not found as such a macro, for the cause above, so the
 top's DRC read the engine whole, its SRAMs included. The command is
 therefore not at fault here. With the engine's run found, LVS takes the

@@ -251,3 +251,13 @@ capacity. Area is standard-cell area without macros.
      - n/a
      - n/a
      - :doc:`F1-flat-subsystem`
+   * - F2
+     - subsystem (L13), flat
+     - own checks, FAIL (IR sum not measured)
+     - +0.200 (scan shift +12.316)
+     - 0
+     - +0.070
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`F2-flat-L13`

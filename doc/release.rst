@@ -1,0 +1,150 @@
+Thuban-TDEC release 1.0
+=======================
+
+Thuban-TDEC is the four-engine DVB-RCS2 turbo decoder of a satellite hub
+burst receiver, drawn in IHP SG13G2 for a 128 MHz core clock as an L around
+the burst demodulator. Release 1.0 hands it to chip integration as one hard
+block, ``tdec_top``, with four placed copies of the hardened engine
+``tdec_engine``. Its layout is run L13, laid out at commit ``3416e76``, and
+*Thuban-TDEC integration notes* describe its outline, pins, clocks, power and
+test for your chip.
+
+Release record
+--------------
+
+.. The release commit and the sign-off verdicts below are entered when the
+   release is made.
+
+Release 1.0 is commit COMMIT. The sign-off command gave VERDICT for
+``tdec_engine`` (run RUN) and VERDICT for ``tdec_top`` (run RUN).
+
+Contents
+--------
+
+The repository holds the sources, and ``make handoff`` builds the views from
+them. The views are not committed, and the manifest of a hand-off names the
+build, the commit and the command of every file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Part
+     - Where
+     - Contains
+   * - Hand-off views
+     - the folder of ``make handoff`` (``build/handoff`` by default)
+     - GDS of the engine and of the merged top, LEF and Liberty (slow,
+       typical, fast) of the engine and of the subsystem, each level's
+       netlist with and without supplies, the flat netlist with and without
+       supplies, each level's SPEF at the slow and fast corners, each level's
+       SDC in ``func`` and ``scan_shift``, the engine port budgets and the
+       two-level clock report at both corners, and ``manifest.tsv``
+   * - RTL
+     - ``rtl/common``, ``rtl/engine``, ``rtl/top``, with the file lists in
+       ``designs/``
+     - the engine, the top and the wrappers of the SRAMs, clock gates and
+       synchronizers
+   * - Constraints
+     - ``constraints/``
+     - each level in each mode, the shared environment and the clock-domain
+       crossings
+   * - Flow
+     - ``Makefile``, ``flow/``, ``scripts/``, ``tools/``
+     - synthesis, floorplan, power grid, placement, clock tree, routing, ECO
+       and hand-off stages, the own checks, and the tool commands with their
+       versions (``tools/README.rst``)
+   * - Sign-off configuration
+     - ``signoff/``
+     - each level's configuration and locked limits, and ``signoff/pending``
+       with every open miss
+   * - Verification
+     - ``tb/``, ``model/``, ``tests/``
+     - the testbenches, the reference model, its test cases, and the bad
+       inputs on which every own check must fail
+   * - Documents
+     - ``doc/``, ``runs/``
+     - the specification, the interface, the design review, the integration
+       notes and the record of every run
+
+Rebuilding
+----------
+
+You need the tools that ``README.rst`` names, the IHP SG13G2 PDK under
+``$PDK_ROOT`` and the machine's ``signoff`` command. From a clean checkout of
+the release commit, with ``build/`` as the output folder unless you set
+``BUILD``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - Result
+   * - ``make synth``
+     - synthesizes the engine, lays it out to its ECO stage for the timing
+       view that the top reads, and synthesizes the top
+   * - ``make pnr-eco``
+     - lays out both levels to the routed ECO set, with the route check
+   * - ``make handoff``
+     - writes the hand-off views and checks the manifest
+   * - ``make signoff``
+     - rebuilds every level from nothing, runs the whole sign-off of each
+       level and then the floorplan checks and the own checks
+
+The layout runs at a fixed thread count (``PNR_THREADS``, 7) so that a run
+repeats exactly. The hand-off steps only read and time finished databases and
+run at ``HANDOFF_THREADS`` (4). ``make signoff`` removes both levels from the
+build folder before it starts, so give it a folder of its own if you want to
+keep an earlier build.
+
+Known misses
+------------
+
+The design is not signed off. ``signoff/pending`` lists every miss with its
+figure, in three rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Figure
+     - Cause
+   * - Outline (``floorplan_tdec_top_outline_area``)
+     - 11.149 mm2 against 7 mm2 (run L13)
+     - The engine is 2.346 mm2 (1,440.0 x 1,629.2 um) against a budget of
+       1.452 mm2, because its fixed storage and 48 ACS lanes take 2.1 times
+       the 444,149 um2 that the outline leaves for its cells. Three attempts
+       (runs S3 to S5) recovered at most 9.6% without cutting a requirement.
+   * - Die area goal of the top (``tdec_top:goals:die_area_um2``)
+     - 14,864,784 um2 (box 4,400.0 x 3,378.4 um, run L13) against
+       9,333,334 um2
+     - the same cause as the outline
+   * - Top DRC (``tdec_top:drc``), listed as a fault of the command
+     - 24,576 ``metal1_pin_Offgrid`` markers, all wholly inside the kit's
+       SRAMs in the engines (run SO5, placed by ``scripts/drc_in_macros.py``)
+     - The command checks the kit's SRAMs inside the hardened engines when it
+       checks the top, though it takes them for black boxes at the engine
+       level. Run SO9 found that the top's run had not found the engine's own
+       run and so read the engine whole. No DRC of the top has been run
+       since.
+
+These items are open on L13 and are not entries of ``signoff/pending``:
+
+- The top's sign-off of L13 has not been run. Its levels check needs a whole
+  run of the engine whose report records the engine's GDS, which only a run
+  with ``build`` below the project's root gives (run SO9).
+- The engine's sign-off of L13 (SO10) gave SIGNOFF FAIL on its record check
+  alone. Cell area, power, synthesized cells, wire length and the
+  maximum-delay figure (``max_delays_ns``, 32.81 against 7.81) differ from
+  the figures that ``signoff/tdec_engine.toml`` records, which are those of
+  L8 and of the earlier crossing bound. Its other 29 checks passed, with
+  setup slack +0.295 ns and hold slack +0.088 ns.
+- The static IR drop of L13 is measured for the engine alone (0.037% VDD,
+  0.027% VSS, SO10). The sum over both levels (``scripts/ir_total.py``)
+  needs the top's report too, so it failed in run F2.
+- The engines' scan ports miss their functional port budgets in the
+  hand-off's budget tables, by up to 1.547 ns at the slow corner, because the
+  top's 5 ns of external delay on its scan ports takes the whole top share.
+  Flat timing through these ports passes in both modes (F2).
