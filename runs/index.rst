@@ -3,7 +3,8 @@ Runs
 
 Every run that decided something is listed here, with a record of its own.
 Layout runs are named L, trials from a stage of a layout run by a letter,
-synthesis runs S and sign-off runs SO. Setup slack is at the slow corner
+synthesis runs S, sign-off runs SO, runs of the own checks on both levels
+flat F, and verification runs V. Setup slack is at the slow corner
 (1.08 V, 125 C) after extraction, hold the worse of the slow and fast
 corners. Overflow counts global-route gcell edges over their adjusted
 capacity. Area is standard-cell area without macros.
@@ -261,3 +262,93 @@ capacity. Area is standard-cell area without macros.
      - n/a
      - n/a
      - :doc:`F2-flat-L13`
+   * - S2
+     - engine / top
+     - synthesis, units
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 976,114 / 303,962 (with scan, units)
+     - :doc:`S2-unit-areas`
+   * - S3
+     - engine
+     - placement (trial)
+     - +0.249
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 980,386
+     - :doc:`S3-area-mapping`
+   * - S4
+     - engine
+     - placement (trials, 8 and 4 lanes)
+     - +0.053 / +0.142
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 958,323 / 908,789
+     - :doc:`S4-fewer-lanes`
+   * - S5
+     - engine
+     - placement (trial)
+     - +0.014
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 899,041
+     - :doc:`S5-latch-window-buffers`
+   * - L12
+     - engine
+     - detailed route (stopped)
+     - -1.385
+     - -107.8
+     - -0.004
+     - 861 edges
+     - n/a
+     - 1,053,009
+     - :doc:`L13-upright-forward-blocks`
+   * - L13
+     - engine
+     - ECO
+     - +0.199
+     - 0
+     - +0.090
+     - 34 edges
+     - 0
+     - 1,033,424
+     - :doc:`L13-upright-forward-blocks`
+   * - L13
+     - top
+     - ECO
+     - +0.371
+     - 0
+     - +0.072
+     - n/a
+     - 0
+     - 337,435
+     - :doc:`L13-upright-forward-blocks`
+   * - V1
+     - engine / top
+     - bench, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`V1-review-cases-and-mutants`
+   * - SO9
+     - engine (L8) / top (L8)
+     - drc, lvs, levels
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - :doc:`SO9-levels-and-lvs`
