@@ -13,11 +13,8 @@ TopMetal2.
 Every figure here comes from the hand-off layout, run L13, or from the own
 checks on it, run F2, and names the run that measured it. The record of each
 run is in ``runs/``. The block is not signed off. The engine's whole
-sign-off of L13 (SO10) passed 29 checks and failed only its record check,
-because five figures that its configuration records are still those of L8
-and of the earlier crossing bound. The top's sign-off of L13 has not been
-run. The section `What was not checked`_ lists every open item that
-concerns you.
+sign-off of L13 gave SIGNOFF PASS (SO11). @TOPSTATUS@ The section
+`What was not checked`_ lists every open item that concerns you.
 
 Outline
 -------
@@ -320,14 +317,14 @@ pins.
 =============  ======  =============================  ========
 Level          Share   Measured, VDD / VSS            Run
 =============  ======  =============================  ========
-engine         1.5%    0.037% / 0.027%                SO10
+engine         1.5%    0.037% / 0.027%                SO11
 top            1.5%    not measured                   none
 both levels    3%      not measured                   none
 =============  ======  =============================  ========
 
 The top's drop and the sum over both levels (``scripts/ir_total.py``) wait
 for the top's sign-off of L13. The workload power is 97.23 mW an engine at
-the typical corner (SO10). The power of the top's own cells was not measured
+the typical corner (SO11). The power of the top's own cells was not measured
 on L13.
 
 Resets
@@ -486,16 +483,16 @@ What was not checked
 
 - The top's sign-off of L13 has not been run, so DRC, LVS, antennas, the
   grid, IR drop and the sign-off's own timing of L13 are unjudged at the
-  top. The engine's run (SO10) ended in SIGNOFF FAIL on its record check
-  alone, with setup slack +0.295 ns and hold slack +0.088 ns, DRC and LVS
-  clean with the kit's SRAMs as black boxes. Every open item stands in
+  top. The engine's run (SO11) gave SIGNOFF PASS, with setup slack
+  +0.295 ns and hold slack +0.088 ns, DRC and LVS clean with the kit's
+  SRAMs as black boxes. Every open item stands in
   ``signoff/pending`` with its figure.
 - On L8 the top's DRC found 24,576 off-grid pin markers wholly inside the
   kit's SRAMs in the engines (SO5). ``signoff/pending`` lists them as a fault
   of the command. Run SO9 traced them to the top's run not finding the
   engine's own run, so that it read the engine whole. No DRC of the top has
   been run since, so it is not shown that they are gone.
-- The static IR drop of L13 was measured for the engine alone (SO10). No drop
+- The static IR drop of L13 was measured for the engine alone (SO11). No drop
   was computed over both levels or from your grid, and current density was
   not judged.
 - The scan ports miss their functional port budgets by up to 1.547 ns at the
