@@ -2,6 +2,7 @@
 
 import argparse
 import hashlib
+import os
 import sys
 
 import klayout.db as db
@@ -20,10 +21,12 @@ def main():
     args = parser.parse_args()
 
     # Read the routed DEF with empty cells in place of the LEF macros
+    # The reader takes relative LEF and map paths from the DEF's folder: with a relative build folder it
+    # found no engine LEF, and placed the mirrored engine at the top a whole engine height too low.
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
-    config.lef_files = args.lef
-    config.map_file = args.map
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
+    config.map_file = os.path.abspath(args.map)
     config.macro_resolution_mode = 1
     config.dbu = 0.001
     layout = db.Layout()
