@@ -17,16 +17,16 @@ tdec_engine,synth_cells,54068
 tdec_engine,timed_endpoints,32312
 tdec_engine,wire_length_um,3.86701e+06
 tdec_top,bench_burst_interval_cycles,2484
-tdec_top,cell_area_um2,339275
-tdec_top,core_area_um2,7.72115e+06
-tdec_top,die_area_um2,1.50046e+07
+tdec_top,cell_area_um2,337435
+tdec_top,core_area_um2,7.65016e+06
+tdec_top,die_area_um2,1.48648e+07
 tdec_top,excepted_endpoints,324
 tdec_top,exceptions,12
-tdec_top,hold_slack_ns,0.085902
-tdec_top,max_delays_ns,7.81
+tdec_top,hold_slack_ns,0.076252
+tdec_top,max_delays_ns,32.81
 tdec_top,period_ns,7.81
-tdec_top,power_mw,24.7815
-tdec_top,setup_slack_ns,0.059516
-tdec_top,synth_cells,15168
+tdec_top,power_mw,413.944
+tdec_top,setup_slack_ns,0.14711
+tdec_top,synth_cells,14875
 tdec_top,timed_endpoints,15692
-tdec_top,wire_length_um,1.54122e+06
+tdec_top,wire_length_um,1.50902e+06
