@@ -13,7 +13,8 @@ TopMetal2.
 Every figure here comes from the hand-off layout, run L13, or from the own
 checks on it, run F2, and names the run that measured it. The record of each
 run is in ``runs/``. The block is not signed off. The engine's whole
-sign-off of L13 gave SIGNOFF PASS (SO11). @TOPSTATUS@ The section
+sign-off of L13 gave SIGNOFF PASS (SO11). The top's whole sign-off of L13
+(SO13) gave SIGNOFF OPEN, with the outline goal as its only open item. The section
 `What was not checked`_ lists every open item that concerns you.
 
 Outline
@@ -318,14 +319,14 @@ pins.
 Level          Share   Measured, VDD / VSS            Run
 =============  ======  =============================  ========
 engine         1.5%    0.037% / 0.027%                SO11
-top            1.5%    not measured                   none
-both levels    3%      not measured                   none
+top            1.5%    0.050% / 0.061%                SO13
+both levels    3%      0.088% / 0.088%                ``make checks``
 =============  ======  =============================  ========
 
-The top's drop and the sum over both levels (``scripts/ir_total.py``) wait
-for the top's sign-off of L13. The workload power is 97.23 mW an engine at
-the typical corner (SO11). The power of the top's own cells was not measured
-on L13.
+The sum over both levels comes from ``scripts/ir_total.py`` on the two
+sign-off reports. The workload power is 97.23 mW an engine at the typical
+corner (SO11), and 413.94 mW for the whole block with its four engines
+(SO13).
 
 Resets
 ------
@@ -481,20 +482,13 @@ and SPEF above and each engine's SPEF read at its instance, as
 What was not checked
 --------------------
 
-- The top's sign-off of L13 has not been run, so DRC, LVS, antennas, the
-  grid, IR drop and the sign-off's own timing of L13 are unjudged at the
-  top. The engine's run (SO11) gave SIGNOFF PASS, with setup slack
-  +0.295 ns and hold slack +0.088 ns, DRC and LVS clean with the kit's
-  SRAMs as black boxes. Every open item stands in
-  ``signoff/pending`` with its figure.
-- On L8 the top's DRC found 24,576 off-grid pin markers wholly inside the
-  kit's SRAMs in the engines (SO5). ``signoff/pending`` lists them as a fault
-  of the command. Run SO9 traced them to the top's run not finding the
-  engine's own run, so that it read the engine whole. No DRC of the top has
-  been run since, so it is not shown that they are gone.
-- The static IR drop of L13 was measured for the engine alone (SO11). No drop
-  was computed over both levels or from your grid, and current density was
-  not judged.
+- The top's whole sign-off of L13 (SO13) gave SIGNOFF OPEN: 29 checks
+  passed, DRC, LVS and levels included, and the outline goal is open. The
+  engine's run (SO11) gave SIGNOFF PASS. Both levels' DRC and LVS take the
+  kit's SRAMs for black boxes, and the top's take each engine for the black
+  box that passed in SO11; the space between neighbouring SRAMs is checked
+  by ``scripts/sram_gaps.py`` on the engine's GDS (F2).
+- No drop was computed from your grid, and current density was not judged.
 - The scan ports miss their functional port budgets by up to 1.547 ns at the
   slow corner (L13, hand-off), while flat timing through them passes.
 - The hand-off SPEF carries one nominal extraction at both corners, and flat

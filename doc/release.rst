@@ -102,7 +102,7 @@ Known misses
 ------------
 
 The design is not signed off. ``signoff/pending`` lists every miss with its
-figure, in three rows:
+figure, in two rows with one cause:
 
 .. list-table::
    :header-rows: 1
@@ -121,30 +121,20 @@ figure, in three rows:
      - 14,864,784 um2 (box 4,400.0 x 3,378.4 um, run L13) against
        9,333,334 um2
      - the same cause as the outline
-   * - Top DRC (``tdec_top:drc``), listed as a fault of the command
-     - 24,576 ``metal1_pin_Offgrid`` markers, all wholly inside the kit's
-       SRAMs in the engines (run SO5, placed by ``scripts/drc_in_macros.py``)
-     - The command checks the kit's SRAMs inside the hardened engines when it
-       checks the top, though it takes them for black boxes at the engine
-       level. Run SO9 found that the top's run had not found the engine's own
-       run and so read the engine whole. No DRC of the top has been run
-       since.
 
-These items are open on L13 and are not entries of ``signoff/pending``:
+These weaknesses fail no check and are not entries of ``signoff/pending``:
 
-- The top's sign-off of L13 has not been run. Its levels check needs a whole
-  run of the engine whose report records the engine's GDS, which only a run
-  with ``build`` below the project's root gives (run SO9).
-- The engine's sign-off of L13 (SO10) gave SIGNOFF FAIL on its record check
-  alone. Cell area, power, synthesized cells, wire length and the
-  maximum-delay figure (``max_delays_ns``, 32.81 against 7.81) differ from
-  the figures that ``signoff/tdec_engine.toml`` records, which are those of
-  L8 and of the earlier crossing bound. Its other 29 checks passed, with
-  setup slack +0.295 ns and hold slack +0.088 ns.
-- The static IR drop of L13 is measured for the engine alone (0.037% VDD,
-  0.027% VSS, SO10). The sum over both levels (``scripts/ir_total.py``)
-  needs the top's report too, so it failed in run F2.
+- Mutant 28 of the top (an inverted bit of the input stage's span register
+  at a burst's start) survives, and no test was found that reaches it
+  (run V1). The other survivors of both levels are equivalent by reasoning,
+  which V1 gives.
 - The engines' scan ports miss their functional port budgets in the
   hand-off's budget tables, by up to 1.547 ns at the slow corner, because the
   top's 5 ns of external delay on its scan ports takes the whole top share.
   Flat timing through these ports passes in both modes (F2).
+- The hand-off SPEF carries one nominal extraction at both corners, and the
+  subsystem's Liberty rests on the engines' own views, so its figures are
+  estimates.
+- The kit's extra DRC rules and density were not run at either level
+  (``decks.extra_rules`` is false above 10,000 cells), and the kit's SRAMs
+  are black boxes in both levels' DRC and LVS.

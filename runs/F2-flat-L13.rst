@@ -11,7 +11,15 @@ period of each mode, 7.81 ns in ``func`` and 25 ns in ``scan_shift``.
 
 Every check passed except ``scripts/ir_total.py``, which failed because no
 sign-off report of either level existed for L13 yet. ``make checks`` therefore
-ended with an error.
+ended with an error. Run again on the same build after the sign-off runs
+SO11 and SO13 (the rebuilt build, with the same DEFs), ``make checks`` passed
+every check, with the same figures and the summed drop:
+
+.. code-block:: text
+
+   ir total: VDD 0.0876% (1.051 mV) over 2 levels, limit 3.0%, met
+   ir total: VSS 0.0878% (1.054 mV) over 2 levels, limit 3.0%, met
+   ir total: PASS, 2 rails
 
 Flat timing
 -----------
@@ -227,10 +235,6 @@ listed as pending.
 Not checked
 -----------
 
-- The summed IR drop of the two levels was not measured on L13, because
-  ``scripts/ir_total.py`` needs both levels' sign-off reports. The engine's
-  sign-off of L13 (SO10) was still running at the time, and the top's has not
-  been run.
 - The hand-off SPEF carries one nominal extraction at both corners. Flat
   timing on the sign-off's own extraction was not run for L13.
 - The typical corner, crosstalk, pulse width and scan capture are not timed

@@ -110,3 +110,24 @@ The flip-flop arrivals of L13, the same way as above:
    u_siso.u_backward.u_state_gate.u_gate     165   1.417   1.496   1.464
    u_siso.u_forward_bmu.u_gate.u_gate        135   1.435   1.494   1.468
    u_siso.u_llr.u_first_gate.u_gate          253   1.412   1.452   1.429
+
+The top
+-------
+
+The top was laid out on L13's engine in the same build, with no change to
+its own flow. Its ECO ended at +0.371 / +0.072 ns with 337,435 um2 of cells,
+and its floorplan gives a box of 4,400.0 x 3,378.4 um (1.302:1), a notch of
+2,267.0 x 1,639.2 um (25.0%) and an outline of 11.149 mm2 against 11.254 mm2
+in L8.
+
+Rebuilt from a clean checkout
+-----------------------------
+
+``make BUILD=build pnr-tdec_engine-eco pnr-tdec_top-eco`` in a clean
+checkout of commit ``dff9c12``, whose ``build`` is a link to build b13, ran
+every layout stage of both levels again (the stamps hold the build's path,
+which had changed) and gave the same engine and top DEF as the first build
+(content hashes ``a6075430446256bf`` and ``62c196dbeb5de4ba``). The CI run
+on a clean clone of the same commit, with an empty home folder, built the
+same two DEFs and passed 9 of 9 steps. The whole sign-off runs of L13 (SO11
+and after) judged this rebuilt build.

@@ -254,7 +254,7 @@ capacity. Area is standard-cell area without macros.
      - :doc:`F1-flat-subsystem`
    * - F2
      - subsystem (L13), flat
-     - own checks, FAIL (IR sum not measured)
+     - own checks, PASS (IR sum after SO13)
      - +0.200 (scan shift +12.316)
      - 0
      - +0.070
@@ -352,3 +352,43 @@ capacity. Area is standard-cell area without macros.
      - 0
      - n/a
      - :doc:`SO9-levels-and-lvs`
+   * - SO10
+     - engine (L13)
+     - whole sign-off, FAIL (record only)
+     - +0.295
+     - 0
+     - +0.088
+     - n/a
+     - 0
+     - 1,033,424
+     - :doc:`SO11-engine-signoff-L13`
+   * - SO11
+     - engine (L13)
+     - whole sign-off, PASS
+     - +0.295
+     - 0
+     - +0.088
+     - n/a
+     - 0
+     - 1,033,424
+     - :doc:`SO11-engine-signoff-L13`
+   * - SO12
+     - top (L13)
+     - whole sign-off, stopped (lvs: engine 3 misplaced in the GDS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 337,435
+     - :doc:`SO13-top-signoff-L13`
+   * - SO13
+     - top (L13)
+     - whole sign-off, OPEN (goal die_area_um2)
+     - +0.147
+     - 0
+     - +0.076
+     - n/a
+     - 0
+     - 337,435
+     - :doc:`SO13-top-signoff-L13`
