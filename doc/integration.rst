@@ -441,10 +441,9 @@ Hand-off files
 (``$(BUILD)/handoff`` by default, or ``HANDOFF_DIR``) with a manifest,
 ``manifest.tsv``, that names for each file its size, its checksum, the build
 it came from, the commit and the command that made it (``flow/handoff.mk``
-and ``flow/handoff/``). The views of L13 were made by ``make handoff`` from
-the L13 build at 4 layout threads, and the manifest check passed with 30
-views. The manifest names the commit of the working tree at the time of the
-hand-off, while both levels of L13 were laid out at commit ``3416e76``.
+and ``flow/handoff/``). The views of L13 were made by ``make handoff`` in a
+clean checkout of commit ``f6bba39`` from the L13 build at 4 layout threads,
+and the manifest check passed with 30 views.
 
 ===================================  ===============================================  ==============================================================
 View                                 Files                                            How it is made

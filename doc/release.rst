@@ -5,18 +5,26 @@ Thuban-TDEC is the four-engine DVB-RCS2 turbo decoder of a satellite hub
 burst receiver, drawn in IHP SG13G2 for a 128 MHz core clock as an L around
 the burst demodulator. Release 1.0 hands it to chip integration as one hard
 block, ``tdec_top``, with four placed copies of the hardened engine
-``tdec_engine``. Its layout is run L13, laid out at commit ``3416e76``, and
+``tdec_engine``. Its layout is run L13, laid out at commit ``dff9c12``, and
 *Thuban-TDEC integration notes* describe its outline, pins, clocks, power and
 test for your chip.
 
 Release record
 --------------
 
-.. The release commit and the sign-off verdicts below are entered when the
-   release is made.
+Release 1.0 is commit ``65ef68c``. Its build inputs are those of commit
+``f6bba39``, from which layout L13 was laid out, its hand-off built and its
+whole sign-off runs made; later commits change only documents and run
+records.
 
-Release 1.0 is commit COMMIT. The sign-off command gave VERDICT for
-``tdec_engine`` (run RUN) and VERDICT for ``tdec_top`` (run RUN).
+============  ========================  ===========================================
+Level         Whole run                 Release run (``signoff run --release``)
+============  ========================  ===========================================
+tdec_engine   SIGNOFF PASS (SO11)       SIGNOFF PASS (SO14)
+tdec_top      SIGNOFF OPEN (SO13)       SIGNOFF FAIL, on the outline goal alone, (SO15)
+============  ========================  ===========================================
+
+The release run bars every open item, so the top's outline goal fails it.
 
 Contents
 --------

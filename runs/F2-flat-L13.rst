@@ -1,8 +1,9 @@
 F2: flat timing and own checks of L13
 =====================================
 
-F2 is the run of the own checks on the L13 hand-off set (build b13, laid out
-from commit ``3416e76``), with ``make checks`` and ``BUILD`` set to that
+F2 is the run of the own checks on the L13 hand-off set (build b13 as first
+laid out, with the layout inputs that commit ``4b47061`` holds; the rebuild
+at ``dff9c12`` gave the same DEFs), with ``make checks`` and ``BUILD`` set to that
 build. Its logs and reports are in the build's ``checks/`` folder. The flat
 session linked both ECO netlists (630,855 leaf cells) and read each level's
 ECO SPEF of the corner, the engine's once for each instance. All 278,373 drivers had parasitics. The constraints are those

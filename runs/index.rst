@@ -392,3 +392,23 @@ capacity. Area is standard-cell area without macros.
      - 0
      - 337,435
      - :doc:`SO13-top-signoff-L13`
+   * - SO14
+     - engine (L13)
+     - release run, PASS
+     - +0.295
+     - 0
+     - +0.088
+     - n/a
+     - 0
+     - 1,033,424
+     - :doc:`SO15-release-runs`
+   * - SO15
+     - top (L13)
+     - release run, FAIL (goal die_area_um2)
+     - +0.147
+     - 0
+     - +0.076
+     - n/a
+     - 0
+     - 337,435
+     - :doc:`SO15-release-runs`
