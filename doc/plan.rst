@@ -575,7 +575,9 @@ top band                                     3,483.3 x 120.0     0.418 mm2
 ===========================================  ==================  ==========================================
 
 Each engine unit's budget is its share of the engine's synthesized area (run S2, scan flip-flops
-counted at 63.5 um2) times 444,149 um2. The engine at L8 is 2.14 times its budget.
+counted at 63.5 um2) times 444,149 um2. The engine at L8 is 2.14 times its budget. The upright
+forward-metric blocks of L13 take 636,866 um2 of keep-outs, which would lower the budget by 0.9%, to
+440,154 um2; the figures here keep L8's.
 
 =====================================  ==============  ==========  ===========  ==========
 Unit                                   Flip-flops      Area (um2)  Share        Budget (um2)
