@@ -14,8 +14,9 @@ Release record
 
 Release 1.0 is commit ``65ef68c``. Its build inputs are those of commit
 ``f6bba39``, from which layout L13 was laid out, its hand-off built and its
-whole sign-off runs made; later commits change only documents and run
-records.
+whole sign-off runs made; later commits change documents and run records,
+and move two bench checks into the shared bench file with the same
+assertions.
 
 ============  ========================  ===========================================
 Level         Whole run                 Release run (``signoff run --release``)
