@@ -749,8 +749,12 @@ Top registers
    * - 0x00
      - ID
      - RO
-     - Top identifier.
-     - 0x7DEC0100
+     - Top identifier: [31:16] 0x7DEC, the product code of Thuban-TDEC;
+       [15:8] the block, 0x01 for the top and 0x0E for an engine; [7:0] the
+       revision of the block's logic, 0x00 in release 1.0 and 0x01 from
+       release 1.1, whose top counts errors up to a limit (CRC_FAILURES and
+       DISCARDED).
+     - 0x7DEC0101
    * - 0x01
      - CONTROL
      - RW
@@ -779,14 +783,15 @@ Top registers
    * - 0x06
      - CRC_FAILURES
      - RW
-     - Bursts whose status beat has CRC pass at 0. A write clears it.
+     - Bursts whose status beat has CRC pass at 0. Stops at 0xFFFFFFFF. A
+       write clears it.
      - 0x00000000
    * - 0x07
      - DISCARDED
      - RW
      - Symbol beats dropped: beats outside a burst, beats after the 1,024th of
-       a burst, and all beats of a burst whose entry has N = 0. A write
-       clears it.
+       a burst, and all beats of a burst whose entry has N = 0. Stops at
+       0xFFFFFFFF. A write clears it.
      - 0x00000000
    * - 0x08
      - WAVE_SEL
@@ -820,7 +825,42 @@ Top registers
      - High half of entry WAVE_SEL as the table holds it.
      - 0x00000000
 
-The four counters are 32 bits and wrap.
+The four counters are 32 bits. BURSTS_IN and BURSTS_OUT wrap from
+0xFFFFFFFF to 0, so that a rate is the difference of two reads taken modulo
+2^32. CRC_FAILURES and DISCARDED are error counts and stop at 0xFFFFFFFF: an
+event at 0xFFFFFFFF leaves the count at 0xFFFFFFFF, so a count that has run
+full never reads as a small one. Each counts at most one event a cycle, since
+the input stage drops at most one symbol beat a cycle and the merge takes at
+most one status beat a cycle. A write of any value clears a counter, and the
+event of the write's cycle is then kept:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - In one cycle
+     - Value before
+     - Value after
+   * - An event, no write
+     - n below 0xFFFFFFFF
+     - n + 1
+   * - An event, no write
+     - 0xFFFFFFFF
+     - 0xFFFFFFFF for CRC_FAILURES and DISCARDED, 0 for BURSTS_IN and
+       BURSTS_OUT
+   * - A write, no event
+     - any, 0xFFFFFFFF included
+     - 0
+   * - A write and an event
+     - any, 0xFFFFFFFF included
+     - 1
+   * - Neither
+     - n
+     - n
+
+A core reset clears all four counters; a ring reset leaves them as they are.
+A read returns the value before the cycle's event, and the access does not
+change the count, also while a counter stands at 0xFFFFFFFF.
 
 Waveform table
 ~~~~~~~~~~~~~~
@@ -1078,7 +1118,11 @@ memory or one channel.
      - Accepted, dropped and counted in DISCARDED.
    * - A write that clears a counter in the cycle in which the counter
        counts an event
-     - The event is kept, and the counter reads 1.
+     - The event is kept, and the counter reads 1, also where the counter
+       stood at 0xFFFFFFFF.
+   * - An event while CRC_FAILURES or DISCARDED stands at 0xFFFFFFFF
+     - The counter stays at 0xFFFFFFFF until a write or a core reset clears
+       it. BURSTS_IN and BURSTS_OUT wrap to 0.
    * - A write to a read-only register, such as an engine counter
      - Answered 0x01, with no effect.
    * - A write of an engine's CONTROL.hold while the top starts a burst to
