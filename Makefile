@@ -25,12 +25,21 @@ design_files = $(wildcard $(shell $(PYTHON) -c 'import json; print(" ".join(json
 RTL_tdec_engine := $(call design_files,tdec_engine)
 RTL_tdec_top := $(call design_files,tdec_top)
 
+# Base of the routed layout
+# Release 1.1 changes the top's registers by a functional ECO on the routed layout of release 1.0 (L13).
+# The top's layout is therefore synthesized from the release 1.0 copy of tdec_regs.sv, and the
+# changed RTL is synthesized on its own as the reference of the ECO.
+BASE_RTL_CHANGED := rtl/top/tdec_regs.sv
+BASE_RTL_RELEASE := rtl/release_1_0/tdec_regs.sv
+LAYOUT_RTL_tdec_engine := $(RTL_tdec_engine)
+LAYOUT_RTL_tdec_top := $(filter-out $(BASE_RTL_CHANGED),$(RTL_tdec_top)) $(BASE_RTL_RELEASE)
+
 SDC_SHARED := constraints/environment.sdc constraints/crossings.sdc
 SIGNOFF_OUT := $(BUILD)/signoff
 comma := ,
 
 .DELETE_ON_ERROR:
-.PHONY: all cases synth-engine synth-top synth bench function checks checks-test early equivalence-engine equivalence-top ci signoff pictures FORCE
+.PHONY: all cases synth-engine synth-top resynth-top synth bench function checks checks-test early equivalence-engine equivalence-top ci signoff pictures FORCE
 
 all: synth
 
@@ -56,22 +65,34 @@ VIEW_tdec_top := $(ENGINE_SLOW_LIB)
 
 define synthesis_rules
 $(BUILD)/$(1)/synth/inputs.sha256: FORCE $(filter-out -,$(VIEW_$(1)))
-	$$(call stamp,$(RTL_$(1)) $(SYNTHESIS_INPUTS) constraints/$(1)_func.sdc $(SDC_SHARED) $(filter-out -,$(VIEW_$(1))),$(SYNTHESIS_VERSION))
+	$$(call stamp,$(LAYOUT_RTL_$(1)) $(SYNTHESIS_INPUTS) constraints/$(1)_func.sdc $(SDC_SHARED) $(filter-out -,$(VIEW_$(1))),$(SYNTHESIS_VERSION))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256
 	@echo "synthesis: $(1)"
-	@$(SYNTHESIZE) netlist $(1) $$(@D) constraints/$(1)_func.sdc $(VIEW_$(1)) $(RTL_$(1)) \
+	@$(SYNTHESIZE) netlist $(1) $$(@D) constraints/$(1)_func.sdc $(VIEW_$(1)) $(LAYOUT_RTL_$(1)) \
 		> $$(@D)/synthesis.log 2>&1 || { tail -30 $$(@D)/synthesis.log; exit 1; }
 	@grep -E "FLOW-04[0-6]" $$(@D)/synthesis.log || true
 	@cat $$(@D)/summary.txt
 	@echo "synthesis: $(1) units, with module borders kept"
 	@mkdir -p $$(@D)/units
-	@$(SYNTHESIZE) units $(1) $$(@D)/units constraints/$(1)_func.sdc $(VIEW_$(1)) $(RTL_$(1)) \
+	@$(SYNTHESIZE) units $(1) $$(@D)/units constraints/$(1)_func.sdc $(VIEW_$(1)) $(LAYOUT_RTL_$(1)) \
 		> $$(@D)/units/synthesis.log 2>&1 || { tail -30 $$(@D)/units/synthesis.log; exit 1; }
 	@awk -F'\t' 'NR == 1 || (split($$$$1, path, "/") <= 3 && $$$$1 !~ /_gate$$$$/)' $$(@D)/units/units.tsv | column -t
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
+
+# Synthesis of the changed top RTL, the reference of the functional ECO
+$(BUILD)/tdec_top/resynth/inputs.sha256: FORCE $(VIEW_tdec_top)
+	$(call stamp,$(RTL_tdec_top) $(SYNTHESIS_INPUTS) constraints/tdec_top_func.sdc $(SDC_SHARED) $(VIEW_tdec_top),$(SYNTHESIS_VERSION))
+
+$(BUILD)/tdec_top/resynth/tdec_top.v: $(BUILD)/tdec_top/resynth/inputs.sha256
+	@echo "synthesis: tdec_top from the changed RTL"
+	@$(SYNTHESIZE) netlist tdec_top $(@D) constraints/tdec_top_func.sdc $(VIEW_tdec_top) $(RTL_tdec_top) \
+		> $(@D)/synthesis.log 2>&1 || { tail -30 $(@D)/synthesis.log; exit 1; }
+	@cat $(@D)/summary.txt
+
+resynth-top: $(BUILD)/tdec_top/resynth/tdec_top.v
 
 synth-engine: $(BUILD)/tdec_engine/synth/tdec_engine.v
 synth-top: $(BUILD)/tdec_top/synth/tdec_top.v
