@@ -13,8 +13,8 @@ rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
 
 # Time on the best wires there are
-if {$::env(ABSTRACT_STAGE) eq "eco"} {
-    read_spef $level_dir/eco/$level.spef
+if {$::env(ABSTRACT_STAGE) in {eco patch}} {
+    read_spef $level_dir/$::env(ABSTRACT_STAGE)/$level.spef
 } elseif {$::env(ABSTRACT_STAGE) in {drt finish}} {
     read_spef $level_dir/drt.spef
 } elseif {$::env(ABSTRACT_STAGE) eq "grt"} {
@@ -24,7 +24,7 @@ if {$::env(ABSTRACT_STAGE) eq "eco"} {
 }
 
 # Write one corner's timing view, and the LEF with the slow one
-set abstract_dir [file join [file dirname $level_dir] tdec_engine abstract]
+set abstract_dir [expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : "$level_dir/abstract"}]
 file mkdir $abstract_dir
 set corner [lindex $corners 0]
 write_timing_model -corner $corner -library_name tdec_engine_$corner $abstract_dir/tdec_engine_$corner.lib

@@ -1,0 +1,396 @@
+# Functional patch and spare cells on the routed level
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+source $flow_dir/common/stage.tcl
+source $flow_dir/grt/$level.tcl
+source $flow_dir/patch/spares.tcl
+source $flow_dir/patch/clear_sites.tcl
+source $flow_dir/patch/$level.tcl
+read_db $level_dir/eco.odb
+set clock_tree_built 1
+set_mode func
+source $flow_dir/common/timing.tcl
+set patch_dir $level_dir/patch
+file mkdir $patch_dir
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+read_spef $level_dir/eco/$level.spef
+report_stage patch_before
+
+# Note each base cell, to tell the new ones
+set base {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isFiller]} {
+        dict set base [$inst getName] 1
+    }
+}
+remove_fillers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Apply the level's functional patch
+foreach script $patch_scripts {
+    puts "patch: applying [file tail $script]"
+    source $script
+}
+
+# Add the spare clusters
+set cluster_area [spare_cluster_area]
+set logic_area 0.0
+foreach inst [spare_logic_cells] {
+    set logic_area [expr {$logic_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / 1e6}]
+}
+set clusters [expr {round($spare_share * $logic_area / $cluster_area)}]
+puts [format "patch: %d spare clusters of %.1f um2 for %.0f um2 of logic" $clusters $cluster_area $logic_area]
+set spare_sites {}
+set number 0
+set tile [expr {round($spare_tile * $dbu)}]
+set need [expr {$spare_room * $cluster_area * $dbu * $dbu}]
+set free_map [spare_free_map $tile]
+foreach point [spare_points $clusters $spare_control $spare_bins_x $spare_bins_y] {
+    lassign $point where x y
+    lassign [spare_room $free_map $tile $spare_span $need $x $y] x y
+    spare_take free_map $tile $spare_span $need $x $y
+    set cluster c[format %02d $number]
+    add_spare_cluster $cluster $x $y
+    lappend spare_sites $cluster $where
+    incr number
+}
+
+# Place each new patch cell at the centre of the cells it joins
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $base [$inst getName]]} {
+        lappend added $inst
+    }
+}
+set patch_cells [lsearch -all -inline -not -glob [lmap inst $added { $inst getName }] spare_*]
+foreach round {1 2 3} {
+    foreach name $patch_cells {
+        set inst [$block findInst $name]
+        set sum_x 0.0
+        set sum_y 0.0
+        set joined 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            foreach other [$net getITerms] {
+                set peer [$other getInst]
+                if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE"} continue
+                lassign [$peer getLocation] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr joined
+            }
+        }
+        if {$joined > 0} {
+            $inst setLocation [expr {round($sum_x / $joined)}] [expr {round($sum_y / $joined)}]
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
+# Legalize the new cells only
+# Every base cell is locked, so that no base cell moves and the base wires stay where they are.
+foreach inst [$block getInsts] {
+    if {[dict exists $base [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+set stuck [clear_sites $added $clear_reach $clear_spacing]
+if {[llength $stuck] > 0} {
+    set stuck [clear_sites [lmap name $stuck { $block findInst $name }] $clear_far_reach $clear_spacing]
+}
+check_placement
+
+# Keep the spares through later repairs
+set_dont_touch [get_cells spare_*]
+
+# Find the nets that the patch touches and the region around them
+set touched {}
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set margin [expr {round($patch_hold_margin * $dbu)}]
+set regions {}
+dict for {name net} $touched {
+    set x0 1e12
+    set y0 1e12
+    set x1 -1e12
+    set y1 -1e12
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+    }
+    if {[$net getWire] ne "NULL"} {
+        set box [[$net getWire] getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+        odb::dbWire_destroy [$net getWire]
+    }
+    lappend regions [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+puts "patch: [llength $added] cells added, [dict size $touched] nets to route"
+global_route -end_incremental
+
+# Hold the wires of every other net near the touched ones
+# The router moves neighbouring wires, the clock's included, whatever their wire type. Each such net is
+# made special for the routing, its wires copied as special wires, and its own wire set aside; afterwards
+# the wire goes back unchanged and the copies are removed.
+# A net with Metal1 or Via1 inside a new cell is left free too: held there, it shuts the cell's pins in.
+# The clear spots leave none, unless a cell found no clear spot within reach.
+set cell_tile [expr {round(10.0 * $dbu)}]
+set cell_boxes {}
+foreach inst $added {
+    lassign [spare_box [$inst getBBox]] x0 y0 x1 y1
+    for {set column [expr {$x0 / $cell_tile}]} {$column <= $x1 / $cell_tile} {incr column} {
+        for {set line [expr {$y0 / $cell_tile}]} {$line <= $y1 / $cell_tile} {incr line} {
+            dict lappend cell_boxes "$column $line" [list $x0 $y0 $x1 $y1]
+        }
+    }
+}
+proc crosses_new_cell {x0 y0 x1 y1} {
+    global cell_tile cell_boxes
+    for {set column [expr {$x0 / $cell_tile}]} {$column <= $x1 / $cell_tile} {incr column} {
+        for {set line [expr {$y0 / $cell_tile}]} {$line <= $y1 / $cell_tile} {incr line} {
+            if {![dict exists $cell_boxes "$column $line"]} continue
+            foreach box [dict get $cell_boxes "$column $line"] {
+                lassign $box a0 b0 a1 b1
+                if {$x1 > $a0 && $x0 < $a1 && $y1 > $b0 && $y0 < $b1} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+set held {}
+set freed {}
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $touched [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set box [$wire getBBox]
+    set near 0
+    foreach region $regions {
+        lassign $region x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+            set near 1
+            break
+        }
+    }
+    if {!$near} continue
+    set copies {}
+    set crossing 0
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        lassign [spare_box [$shape getBox]] x0 y0 x1 y1
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+                set bottom [[$via getBottomLayer] getName]
+            } else {
+                set bottom [[$via getBottomLayer] getName]
+            }
+            lappend copies [list via $via {*}[$shape getViaXY]]
+            set low [expr {$bottom eq "Metal1"}]
+        } else {
+            set layer [$shape getTechLayer]
+            lappend copies [list box $layer $x0 $y0 $x1 $y1]
+            set low [expr {[$layer getName] eq "Metal1"}]
+        }
+        if {$low && [crosses_new_cell $x0 $y0 $x1 $y1]} {
+            set crossing 1
+            break
+        }
+    }
+    if {$crossing} {
+        lappend freed [$net getName]
+        continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach copy $copies {
+        if {[lindex $copy 0] eq "via"} {
+            lassign $copy kind via x y
+            odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+            lassign $copy kind layer x0 y0 x1 y1
+            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+        }
+    }
+    $net setSpecial
+    $wire detach
+    lappend held $net $wire
+}
+puts "patch: [expr {[llength $held] / 2}] nets held, [llength $freed] left free where they cross a new cell"
+set out [open $level_dir/reports/patch_freed.txt w]
+puts $out [join $freed \n]
+close $out
+
+# Route the touched nets
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $level_dir/reports/patch_violations.rpt
+
+# Give the held nets their own wires back
+foreach {net wire} $held {
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+}
+check_antennas -report_file $level_dir/reports/patch_antennas.rpt
+
+# Count the signal nets that the router left without wires
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+set out [open $level_dir/reports/patch_routing.rpt w]
+puts $out "unrouted_nets [llength $unrouted]"
+foreach name $unrouted {
+    puts $out "unrouted $name"
+}
+close $out
+puts "patch: [llength $unrouted] signal nets unrouted"
+
+# Fill the rows again
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# List the spares and the patch cells, and check that none stands on a keep-out
+set keepouts {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set halo [expr {round([dict get $macro_halos [[$inst getMaster] getName]] * $dbu)}]
+        lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+set out [open $level_dir/reports/patch_cells.rpt w]
+set on_keepout 0
+set spare_area 0.0
+set patch_area 0.0
+foreach inst $added {
+    set box [$inst getBBox]
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+    } else {
+        set patch_area [expr {$patch_area + $area}]
+    }
+    set where ok
+    foreach keepout $keepouts {
+        lassign $keepout x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            set where keepout
+            incr on_keepout
+            break
+        }
+    }
+    puts $out [format "cell %s %s %.2f %.2f %s" [$inst getName] [$master getName] \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $where]
+}
+foreach {cluster where} $spare_sites {
+    set x0 1e12
+    set y0 1e12
+    set x1 -1e12
+    set y1 -1e12
+    foreach inst [$block getInsts] {
+        if {[string match spare_${cluster}_* [$inst getName]]} {
+            set box [$inst getBBox]
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
+        }
+    }
+    puts $out [format "cluster %s %.1f %.1f %.1f %.1f %s" $cluster [expr {$x0 / double($dbu)}] \
+        [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] $where]
+}
+puts $out [format "spare_clusters %d" [expr {[llength $spare_sites] / 2}]]
+puts $out [format "spare_area_um2 %.1f" $spare_area]
+puts $out [format "patch_cells %d" [llength $patch_cells]]
+puts $out [format "patch_area_um2 %.1f" $patch_area]
+puts $out [format "logic_area_um2 %.1f" $logic_area]
+puts $out [format "on_keepout %d" $on_keepout]
+puts $out [format "not_clear %d" [llength $stuck]]
+puts $out [format "nets_freed %d" [llength $freed]]
+close $out
+puts [format "patch: %d spare clusters, %.0f um2 of spares (%.2f%% of the logic), %d patch cells, %d on a keep-out" \
+    [expr {[llength $spare_sites] / 2}] $spare_area [expr {100.0 * $spare_area / $logic_area}] \
+    [llength $patch_cells] $on_keepout]
+
+# Time on extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $patch_dir/$level.spef
+foreach corner {slow fast} {
+    write_spef $patch_dir/${level}_$corner.spef
+}
+read_spef $patch_dir/$level.spef
+report_stage patch
+if {[llength $patch_cells] > 0} {
+    set through [get_pins -of_objects [get_cells eco11_*]]
+    report_checks -path_delay max -corner slow -through $through -format full_clock_expanded \
+        > $level_dir/reports/patch_paths.rpt
+    report_checks -path_delay min -corner fast -through $through -format full_clock_expanded \
+        >> $level_dir/reports/patch_paths.rpt
+}
+
+# Write the patched set
+write_verilog $patch_dir/$level.v
+write_verilog -include_pwr_gnd $patch_dir/${level}_power.v
+write_def $patch_dir/$level.def
+write_sdc $patch_dir/$level.sdc
+set streams [list $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
+set lefs [list $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+foreach sram $srams {
+    lappend streams $kit/sg13g2_sram/gds/$sram.gds
+    lappend lefs $kit/sg13g2_sram/lef/$sram.lef
+}
+if {$level eq "tdec_top"} {
+    lappend streams $::env(ENGINE_PATCH_GDS)
+    lappend lefs $::env(ENGINE_ABSTRACT)/tdec_engine.lef
+}
+exec {*}$::env(PNR_PYTHON) $flow_dir/finish/merge_gds.py --def $patch_dir/$level.def \
+    --out $patch_dir/$level.gds --map $platform/sg13g2.map --lef {*}$lefs --gds {*}$streams \
+    >@ stdout 2>@ stderr
+
+if {$on_keepout > 0 || [llength $unrouted] > 0} {
+    error "patch: $on_keepout cells on a keep-out, [llength $unrouted] nets unrouted"
+}
+write_stage patch

@@ -1,0 +1,30 @@
+# Engine patch settings
+
+# No change to the engine's logic
+set patch_scripts {}
+
+# Spares: share of the logic area, clusters beside the control units, grid for the rest
+set spare_share 0.01
+set spare_control {u_ctrl 2 u_ring_node 1}
+set spare_bins_x 6
+set spare_bins_y 6
+
+# Keep-outs around the macros, as the floorplan set them
+set macro_halos {
+    RM_IHPSG13_1P_512x64_c2_bm_bist 20.0
+    RM_IHPSG13_1P_512x32_c2_bm_bist 20.0
+    RM_IHPSG13_1P_64x64_c2_bm_bist 20.0
+}
+
+# Wires held still within this distance of a touched net, in um
+set patch_hold_margin 30.0
+
+# Room for a cluster: free row area of a square of tiles, in cluster areas, tile size in um
+set spare_tile 10.0
+set spare_span 3
+set spare_room 2.0
+
+# Search for a spot clear of the base wires within this reach, then further for what is left, and keep Metal2 this far from a pin's via, in um
+set clear_reach 40.0
+set clear_far_reach 120.0
+set clear_spacing 0.45
