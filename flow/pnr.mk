@@ -144,11 +144,14 @@ $(BUILD)/$(1)/pictures/%.png: $(BUILD)/$(1)/%.def scripts/layout_picture.tcl
 
 pnr-picture-$(1): $(BUILD)/$(1)/pictures/finish.png
 
-# Floorplan and scan check on the placed design
+# Floorplan and scan check on the placed design, and on the patched set with its spares
 pnr-check-$(1): $(BUILD)/$(1)/place.def
 	@LEVEL=$(1) DEF=$$< ENGINE_ABSTRACT=$(ENGINE_ABSTRACT) $(PNR_RUN) scripts/check_floorplan.tcl
 
-.PHONY: $(foreach stage,$(PNR_STAGES) eco patch,pnr-$(1)-$(stage)) pnr-picture-$(1) pnr-check-$(1)
+pnr-check-$(1)-patch: $(BUILD)/$(1)/patch.checked
+	@LEVEL=$(1) DEF=$(BUILD)/$(1)/patch/$(1).def ENGINE_ABSTRACT=$(ENGINE_ABSTRACT) $(PNR_RUN) scripts/check_floorplan.tcl
+
+.PHONY: $(foreach stage,$(PNR_STAGES) eco patch,pnr-$(1)-$(stage)) pnr-picture-$(1) pnr-check-$(1) pnr-check-$(1)-patch
 endef
 
 $(eval $(call pnr_level,tdec_engine,,,))
@@ -193,7 +196,7 @@ pnr-eco: pnr-tdec_engine-eco pnr-tdec_top-eco
 pnr-patch: pnr-tdec_engine-patch pnr-tdec_top-patch
 pnr-placed: pnr-tdec_engine-place pnr-tdec_top-place
 pnr-pictures: $(foreach level,$(PNR_LEVELS),pnr-picture-$(level))
-pnr-check: $(foreach level,$(PNR_LEVELS),pnr-check-$(level))
+pnr-check: $(foreach level,$(PNR_LEVELS),pnr-check-$(level) pnr-check-$(level)-patch)
 
 # The check must fail on a known-bad floorplan, on exactly the listed items
 PNR_BAD_CASE := tests/cases/floorplan_bad

@@ -524,14 +524,23 @@ proc clock_port_of {iterm} {
     return ""
 }
 
+# Spare flip-flops stand on no chain, with every input tied, and are counted apart
 set scan_flops {}
 set plain_flops {}
+set spare_flops {}
 foreach cell $cells {
     if {[scan_flop $cell]} {
         dict set scan_flops [$cell getName] $cell
     } elseif {[string match sg13g2_df* [[$cell getMaster] getName]]} {
-        lappend plain_flops [$cell getName]
+        if {[string match spare_* [$cell getName]]} {
+            lappend spare_flops [$cell getName]
+        } else {
+            lappend plain_flops [$cell getName]
+        }
     }
+}
+if {[llength $spare_flops] > 0} {
+    puts "check: [llength $spare_flops] spare flip-flops, on no chain"
 }
 result "every flop a scan flop" [expr {![llength $plain_flops]}] \
     "[dict size $scan_flops] scan flops[expr {[llength $plain_flops] ? ", plain: [lrange $plain_flops 0 5]" : ""}]"
