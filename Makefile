@@ -39,7 +39,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 comma := ,
 
 .DELETE_ON_ERROR:
-.PHONY: all cases synth-engine synth-top resynth-top synth bench function checks checks-test early equivalence-engine equivalence-top ci signoff pictures FORCE
+.PHONY: all cases synth-engine synth-top resynth-top equivalence-top-base synth bench function bench-limit checks checks-test early equivalence-engine equivalence-top ci signoff pictures FORCE
 
 all: synth
 
@@ -121,6 +121,37 @@ function:
 	@mkdir -p $(SIGNOFF_OUT)
 	$(call function_checks,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,function)
 
+# Limit runs of the top testbench
+# They preset the counters near their maximum by a force inside the design, which the sign-off's bench
+# may not do, so they are built apart with the presets and run here.
+KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(foreach size,core_behavioral 512x64_c2 512x32_c2 64x64_c2,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_bm_bist.v)
+BENCH_LIMIT_RUNS = counter_limit counter_clear
+BENCH_LIMIT_OUT = $(BUILD)/bench_limit
+
+bench-limit:
+	@mkdir -p $(BENCH_LIMIT_OUT)
+	@status=0; \
+	for run in $(BENCH_LIMIT_RUNS); do \
+		log=$(BENCH_LIMIT_OUT)/$$run.log; \
+		echo "bench-limit: $$run"; \
+		$(BENCH_LIMIT) $(KIT_MODELS) $(RTL_tdec_top) tb/tdec_top_preset.sv tb/tdec_top_tb.sv +test=$$run \
+			> $$log 2>&1 || status=1; \
+		tail -n 3 $$log; \
+		grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log || status=1; \
+	done; \
+	exit $$status
+
+# Counter proof of the top registers
+# No bench run can count up to 0xFFFFFFFF, so the counter table is proved on the register block.
+PROVE_COUNTERS_OUT = $(BUILD)/prove_counters
+
+.PHONY: prove-counters
+prove-counters:
+	@mkdir -p $(PROVE_COUNTERS_OUT)
+	@bash scripts/prove_counters.sh rtl/top/tdec_regs.sv $(PROVE_COUNTERS_OUT) 2>&1 \
+		| tee $(PROVE_COUNTERS_OUT)/prove_counters.log; exit $${PIPESTATUS[0]}
+
 # Constraints and taps on the placed design, or on the netlist before placement
 early_input = $(or $(wildcard $(PLACED_DEF_$(1))),$(BUILD)/$(1)/synth/$(1).v)
 
@@ -138,13 +169,17 @@ early:
 # Equivalence of the last netlist against the RTL
 last_netlist = $(or $(wildcard $(FINAL_NETLIST_$(1))),$(BUILD)/$(1)/synth/$(1).v)
 
+# The top's patched netlist is proved against the changed RTL, with hints from the synthesis of that RTL.
+REFERENCE_tdec_engine = $(BUILD)/tdec_engine/synth
+REFERENCE_tdec_top = $(BUILD)/tdec_top/resynth
+
 define equivalence_rules
 $(BUILD)/$(1)/equivalence.sha256: FORCE
 	$$(call stamp,$(call last_netlist,$(1)) $(RTL_$(1)) $(EQUIVALENCE_INPUTS),$(EQUIVALENCE_VERSION))
 
-$(BUILD)/$(1)/equivalence.pass: $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/equivalence.sha256
+$(BUILD)/$(1)/equivalence.pass: $(REFERENCE_$(1))/$(1).v $(BUILD)/$(1)/equivalence.sha256
 	@rm -f $$@
-	@$(PROVE_EQUAL) $(1) $(call last_netlist,$(1)) $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/equivalence $(RTL_$(1))
+	@$(PROVE_EQUAL) $(1) $(call last_netlist,$(1)) $(REFERENCE_$(1))/stages $(BUILD)/$(1)/equivalence $(RTL_$(1))
 	@touch $$@
 endef
 
@@ -153,10 +188,22 @@ $(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
 equivalence-engine: $(BUILD)/tdec_engine/equivalence.pass
 equivalence-top: $(BUILD)/tdec_top/equivalence.pass
 
+# The base of the top's patch: equal to the release 1.0 RTL, and unequal to the changed RTL at the
+# changed registers alone (the checker names the first failing register it finds)
+PATCH_BASE_tdec_top = $(BUILD)/tdec_top/eco/tdec_top.v
+PATCH_CHANGED_REGISTERS = u_regs.crc_failures[* u_regs.discarded[* u_ring_node.answer_data[0]*
+
+equivalence-top-base: $(BUILD)/tdec_top/synth/tdec_top.v $(BUILD)/tdec_top/resynth/tdec_top.v
+	@$(PROVE_EQUAL) tdec_top $(PATCH_BASE_tdec_top) $(BUILD)/tdec_top/synth/stages \
+		$(BUILD)/tdec_top/equivalence_base_old $(LAYOUT_RTL_tdec_top)
+	@EQUIVALENCE_EXPECT=different EQUIVALENCE_CHANGED='$(PATCH_CHANGED_REGISTERS)' \
+		$(PROVE_EQUAL) tdec_top $(PATCH_BASE_tdec_top) $(BUILD)/tdec_top/resynth/stages \
+		$(BUILD)/tdec_top/equivalence_base_new $(RTL_tdec_top)
+
 # Own checks of the targets that sign-off does not measure
 # They read the set that goes to integration: flat timing and the two-level clock report at both
 # corners, hold buffers, channel widths, and a shift through every scan chain.
-OWN_SET ?= eco
+OWN_SET ?= patch
 SRAM_LEFS = $(foreach size,512x64 512x32 64x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
 OWN_OUT = $(BUILD)/checks
 own_engine = $(BUILD)/tdec_engine/$(OWN_SET)
@@ -187,14 +234,14 @@ checks:
 		--chains $(BUILD)/tdec_top/reports/scan_chains.txt --work $(OWN_OUT)/scan_top || status=1; \
 	exit $$status
 
-# Pictures for the documents, drawn from the ECO set that a build already holds
+# Pictures for the documents, drawn from the final set that a build already holds
 # The README shows the top; both pictures are committed, since nothing else shows the layout.
 PICTURE_PIXELS ?= 900
 pictures:
 	@for level in tdec_engine tdec_top; do \
-		test -f $(BUILD)/$$level/eco/$$level.def || { echo "pictures: no ECO set of $$level in $(BUILD)"; exit 1; }; \
+		test -f $(BUILD)/$$level/$(OWN_SET)/$$level.def || { echo "pictures: no $(OWN_SET) set of $$level in $(BUILD)"; exit 1; }; \
 		echo "picture: doc/pictures/$$level.png"; \
-		LEVEL=$$level DEF=$(BUILD)/$$level/eco/$$level.def PNG=doc/pictures/$$level.png PICTURE_PIXELS=$(PICTURE_PIXELS) \
+		LEVEL=$$level DEF=$(BUILD)/$$level/$(OWN_SET)/$$level.def PNG=doc/pictures/$$level.png PICTURE_PIXELS=$(PICTURE_PIXELS) \
 			ENGINE_ABSTRACT=$(ENGINE_ABSTRACT) $(PICTURE_RUN) scripts/layout_picture.tcl \
 			> $(BUILD)/$$level/logs/picture_doc.log 2>&1 || { tail -n 20 $(BUILD)/$$level/logs/picture_doc.log; exit 1; }; \
 	done
@@ -211,7 +258,8 @@ checks-test:
 
 # Continuous integration
 # A layout step that the flow does not define fails like any other.
-CI_STEPS = function synth-engine synth-top $(PNR_CI_TARGETS) early equivalence-engine equivalence-top \
+CI_STEPS = function prove-counters bench-limit synth-engine synth-top $(PNR_CI_TARGETS) early equivalence-engine equivalence-top \
+	equivalence-top-base \
 	$(FLOORPLAN_CHECK_TARGETS)
 
 ci:
