@@ -81,7 +81,8 @@ if report is not None:
         found.append("no failing register named")
     for point in failing:
         register = str(point.get("candidate", "")).rsplit(":", 1)[0]
-        if not patterns or not any(fnmatch.fnmatchcase(register, pattern) for pattern in patterns):
+        # Take brackets in the names literally, since register names carry bit indices
+        if not patterns or not any(fnmatch.fnmatchcase(register, pattern.replace("[", "[[]")) for pattern in patterns):
             found.append(f"unexpected failing register {register}")
         else:
             print(f"equivalence: differs at {register}, as expected", file=sys.stderr)
