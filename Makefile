@@ -276,10 +276,12 @@ ci:
 	test $$failed -eq 0
 
 # Full sign-off from a clean build, one level at a time
+# SIGNOFF_ARGS=--record renews runs/signoff.csv with the figures of these runs.
+SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(BUILD)/tdec_engine $(BUILD)/tdec_top
 	$(MAKE) BUILD=$(BUILD) synth-engine $(PNR_SIGNOFF_TARGETS_tdec_engine)
-	signoff run signoff/tdec_engine.toml -D build=$(BUILD)
-	$(MAKE) BUILD=$(BUILD) synth-top $(PNR_SIGNOFF_TARGETS_tdec_top)
-	signoff run signoff/tdec_top.toml -D build=$(BUILD)
+	signoff run signoff/tdec_engine.toml -D build=$(BUILD) $(SIGNOFF_ARGS)
+	$(MAKE) BUILD=$(BUILD) synth-top resynth-top $(PNR_SIGNOFF_TARGETS_tdec_top)
+	signoff run signoff/tdec_top.toml -D build=$(BUILD) $(SIGNOFF_ARGS)
 	$(MAKE) BUILD=$(BUILD) $(FLOORPLAN_CHECK_TARGETS) checks

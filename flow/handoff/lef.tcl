@@ -1,7 +1,8 @@
 # Subsystem abstract
 
 source [file join [file dirname [info script]] .. common setup.tcl]
-read_db $level_dir/eco.odb
+set level_set [expr {[info exists ::env(SET)] ? $::env(SET) : "patch"}]
+read_db $level_dir/$level_set.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set handoff_dir $::env(HANDOFF_DIR)

@@ -8,7 +8,8 @@ if {[llength $corners] != 1} {
 set corner [lindex $corners 0]
 set handoff_dir $::env(HANDOFF_DIR)
 file mkdir $handoff_dir
-read_db $level_dir/eco.odb
+set level_set [expr {[info exists ::env(SET)] ? $::env(SET) : "patch"}]
+read_db $level_dir/$level_set.odb
 set clock_tree_built 1
 
 # Check that the engines are timed by their view of this corner
@@ -28,8 +29,8 @@ rename set_driving_cell_kept set_driving_cell
 
 # Read this corner's extraction
 # The typical corner takes the nominal file, which the slow and fast files equal.
-set spef [dict get [list slow $level_dir/eco/${level}_slow.spef fast $level_dir/eco/${level}_fast.spef \
-    typ $level_dir/eco/$level.spef] $corner]
+set spef [dict get [list slow $level_dir/$level_set/${level}_slow.spef fast $level_dir/$level_set/${level}_fast.spef \
+    typ $level_dir/$level_set/$level.spef] $corner]
 read_spef $spef
 puts "liberty: $level at $corner with [get_name $engine_libs] and $spef"
 
