@@ -3,8 +3,10 @@ Thuban-TDEC design review
 
 The plan was reviewed by reviewers who had no part in it and had only the
 requirements and the plan. DR-1 to DR-12 come from that review and DR-13 to
-DR-17 from a second review of the plan, and DR-18 to DR-21 from a review of
-the latch window buffers that run S5 tried. Each finding was shown with a
+DR-17 from a second review of the plan, DR-18 to DR-21 from a review of
+the latch window buffers that run S5 tried, and DR-22 to DR-35 from a review
+of the release 1.1 change to the error counters and the ID, which worked each
+case through the specification and the RTL and names the ones that hold. Each finding was shown with a
 concrete failing case, and each fix stands in the specification. Bench runs are named as ``tb/tdec_engine_tb.sv +test=NAME`` and
 ``tb/tdec_top_tb.sv +test=NAME``, and sign-off checks by the name that the
 sign-off command gives them.
@@ -245,3 +247,227 @@ sign-off command gives them.
      - minor
      - None needed while the buffers stay flip-flops.
      - Not covered: no latch netlist was signed off.
+   * - DR-22
+     - CRC_FAILURES stands at 0xFFFFFFFF, and the access cycle of a
+       clearing write also carries ``crc_fail_event``. The write branch
+       comes first and loads the event bit, so the counter reads 1. At
+       n = 5 the same cycle also gives 1, and DISCARDED, BURSTS_IN and
+       BURSTS_OUT do the same. The case holds, and the counter table (a
+       write and an event) and the special case say so without doubt.
+     - none, holds
+     - None needed. The test for the maximum sits on the increment branch
+       alone, so it never blocks a clear.
+     - ``tb/tdec_top_tb.sv +test=counter_clear`` (DR-35) and
+       ``make prove-counters``.
+   * - DR-23
+     - A clearing write with no event while CRC_FAILURES or DISCARDED
+       stands at 0xFFFFFFFF. The write branch loads 0, and the next read
+       returns 0. The case holds, as the table row (a write, no event, any
+       value) gives it.
+     - none, holds
+     - None needed.
+     - ``tb/tdec_top_tb.sv +test=counter_clear`` (DR-35) and ``make
+       prove-counters``.
+   * - DR-24
+     - DISCARDED at 0xFFFFFFFE takes an event and counts to 0xFFFFFFFF,
+       because the counter is not yet full. The next event finds all ones,
+       the increment branch is not taken and the value stays 0xFFFFFFFF.
+       A read then returns 0xFFFFFFFF and a write clears it. The same holds
+       for CRC_FAILURES. The case holds, and the first two table rows give
+       it.
+     - none, holds
+     - None needed.
+     - ``tb/tdec_top_tb.sv +test=counter_limit`` (DR-35) and ``make
+       prove-counters``.
+   * - DR-25
+     - ``core_rst_n`` falls while CRC_FAILURES stands at 0xFFFFFFFF. The
+       core reset synchronizer clears its output at once, and that output
+       is the asynchronous reset of the register block, so all four
+       counters go to 0 in that cycle, also with an event or a write
+       pending. The event flip-flops of the input stage and the merge are
+       cleared by the same reset, and counting resumes from 0. The case
+       holds, as the counter text and the table of what a reset alone does
+       give it.
+     - none, holds
+     - None needed.
+     - ``tb/tdec_top_tb.sv +test=counter_clear`` (DR-35) at the maximum,
+       and ``+test=core_reset`` at small counts.
+   * - DR-26
+     - ``ring_rst_n`` falls while DISCARDED stands at 0xFFFFFFFF. The ring
+       reset reaches the ring side of the nodes, the ring output register
+       and, through the node's synchronizer, the core half of the
+       handshake, which then issues no access. The counters are reset by
+       the core reset alone, so DISCARDED keeps 0xFFFFFFFF, and an event
+       during the ring reset leaves it there. A clearing write that the
+       core side had already issued completes and clears it, as the reset
+       table says. The case holds.
+     - none, holds
+     - None needed.
+     - ``tb/tdec_top_tb.sv +test=counter_clear`` (DR-35) at the maximum,
+       and ``+test=ring_resets`` and ``+test=reset_sweep`` at small counts.
+   * - DR-27
+     - Ring accesses while CRC_FAILURES stands at 0xFFFFFFFF. A read of
+       CRC_FAILURES returns 0xFFFFFFFF and is no write, so the count stays.
+       A read of STATUS changes nothing. A write of CONTROL or WAVE_LO has
+       another address, so the counter takes its increment branch and
+       stays at 0xFFFFFFFF with or without an event. A write of ID falls to
+       the default of the write decode, is answered 0x01 because the
+       address is known, and changes nothing. The case holds, and the
+       specification gives every outcome (the counter text, each counter's
+       own write rule and the read-only rule).
+     - none, holds
+     - None needed.
+     - ``tb/tdec_top_tb.sv +test=counter_clear`` (DR-35) at the maximum,
+       and ``+test=ring_resets`` (a write of the top ID) at small counts.
+   * - DR-28
+     - More than one event a cycle. ``discard_event`` is one flip-flop
+       loaded with the beat taken at the port in that cycle when it is not
+       kept, and ``crc_fail_event`` one flip-flop loaded when the single
+       last word in the check stage fails. Neither carries two events, so
+       an increment of 1 is enough and the test for all ones cannot be
+       stepped over. BURSTS_IN and BURSTS_OUT also take one bit each. The
+       case holds, and the reason that the specification gives is true of
+       the RTL.
+     - none, holds
+     - None needed. The event inputs of the register block are one bit
+       wide.
+     - ``tb/tdec_top_tb.sv +test=mixed`` (DISCARDED equals the beats of a
+       burst naming an entry with N = 0, CRC_FAILURES equals the failed
+       bursts) and ``+test=backpressure``.
+   * - DR-29
+     - BURSTS_IN and BURSTS_OUT at 0xFFFFFFFF take an event and wrap to 0.
+       A clearing write with an event gives 1, and 0xFFFFFFFE with two
+       events gives 0xFFFFFFFF and then 0. The case holds, as the table
+       gives it.
+     - none, holds
+     - None needed.
+     - ``tb/tdec_top_tb.sv +test=counter_limit`` (DR-35) and ``make
+       prove-counters``.
+   * - DR-30
+     - The top's ID reads 0x7DEC0101, with 0x7DEC, 0x01 and 0x01 in the
+       fields that the table names, so the RTL holds. The top testbench
+       still expects 0x7DEC0100, and the change does not touch it. Runs
+       ``ring_resets``, ``noisy``, ``test_mode`` and ``ring_short`` read
+       the top's ID and fail on the changed RTL. The first three are in the
+       design's bench, so the bench check fails until the bench has the new
+       value.
+     - serious
+     - ``TOP_ID`` in ``tb/tdec_top_tb.sv`` is 0x7DEC0101, landed with the
+       bench runs of the change.
+     - ``tb/tdec_top_tb.sv +test=ring_resets``, ``+test=noisy``,
+       ``+test=test_mode`` and ``+test=ring_short`` with ``TOP_ID``
+       updated, and ``+test=counter_limit`` (ID read).
+   * - DR-31
+     - The top's ID row gives the revision field as that of the block's
+       logic, 0x00 in release 1.0 and 0x01 from release 1.1, in a text that
+       also names the engine's block code 0x0E. The engine's row says only
+       "Engine identifier" with 0x7DEC0E00. Software that reads an engine
+       of a release 1.1 top finds revision 0x00 and, by that text, takes it
+       for release 1.0.
+     - minor
+     - The top's row gives [7:0] as the top's revision, 0x00 in release
+       1.0 and 0x01 from release 1.1. The engine's row names its fields
+       ([31:16] 0x7DEC, [15:8] 0x0E, [7:0] the engine's revision, 0x00 in
+       releases 1.0 and 1.1).
+     - ``tb/tdec_top_tb.sv +test=ring_resets`` (each engine's ID reads
+       0x7DEC0E00) and ``+test=counter_limit`` (top ID).
+   * - DR-32
+     - A read of CRC_FAILURES in the cycle of an event. The read data is
+       taken from the counter register, and the node stores it at the edge
+       that ends the access, the same edge at which the counter counts. At
+       0xFFFFFFFE the read returns 0xFFFFFFFE and the next one 0xFFFFFFFF.
+       At 0xFFFFFFFF both return 0xFFFFFFFF. The case holds, as the counter
+       text and Core access give it.
+     - none, holds
+     - None needed.
+     - ``make prove-counters`` and ``tb/tdec_top_tb.sv
+       +test=counter_limit`` (DR-35).
+   * - DR-33
+     - A clearing write to DISCARDED and a stray symbol beat, swept one
+       ``core_clk`` edge at a time across the write's access. The read-back
+       steps from 0 to 1. A design that loses the event of the write's
+       cycle gives the same step one edge later. The specification stated
+       neither the edge at which a beat is counted nor that of the access,
+       so a bench on the ports could not tell the two apart.
+     - minor
+     - The specification now gives the edge at which DISCARDED counts a
+       dropped beat (the second ``core_clk`` edge after the beat transfers).
+       The same-cycle rows of all four counters are proved on the register
+       block by ``make prove-counters``. The edges at which BURSTS_OUT and
+       CRC_FAILURES count are not specified, and a port bench cannot place
+       their events on a chosen cycle.
+     - ``tb/tdec_top_tb.sv +test=counter_clear`` (DR-35: the beat swept
+       across a clearing write of DISCARDED steps once from 0 to 1) and
+       ``make prove-counters``.
+   * - DR-34
+     - ``scan_en`` and ``test_mode`` held at 0 in functional mode. The
+       register block has neither input. With ``test_mode`` at 0 the reset
+       synchronizer gives its synchronized output, so the counters see the
+       functional core reset, and none of the counter logic depends on
+       either input. The case holds in the RTL.
+     - none, holds
+     - None needed.
+     - Every run of ``tb/tdec_top_tb.sv`` but ``+test=test_mode`` holds
+       both at 0, and ``+test=test_mode`` reads BURSTS_IN and BURSTS_OUT
+       with ``test_mode`` at 1.
+   * - DR-35
+     - ``+test=counter_limit`` presets CRC_FAILURES by a hierarchical force
+       on ``dut.u_regs.crc_failures``. The sign-off's rules for the bench
+       say that it does not reach inside the design, and the force stood
+       in ``tb/tdec_top_tb.sv``, the file of the design's bench. Without
+       the force, the maximum takes 2^32 events, 33.6 s of ``core_clk`` at
+       128 MHz, against 40 s of simulation for all runs together. No run
+       within those rules reaches 0xFFFFFFFF, and a drawn mutant that holds
+       the full test at 0 survives.
+     - serious
+     - The presets and the one-cycle force of ``crc_fail_event`` stand in
+       ``tb/tdec_top_preset.sv``, which the top bench instantiates only in
+       its preset build (define ``TDEC_TOP_PRESET``). ``make bench-limit``
+       runs ``counter_limit`` and ``counter_clear`` in that build, and no
+       sign-off run list names them; without the define both end in BENCH
+       FAIL. ``make prove-counters`` proves the counter table, the reset,
+       the read value and the ID on the register block by induction. A
+       sign-off mutant of the full test can still survive, since no
+       sign-off run reaches the maximum.
+     - ``make bench-limit`` (``+test=counter_limit`` and
+       ``+test=counter_clear`` with the preset build) and ``make
+       prove-counters``.
+
+**DR-30.** The changed RTL answers an ID read of the top with 0x7DEC0101,
+while ``tb/tdec_top_tb.sv`` keeps ``TOP_ID = 32'h7DEC0100``. Run
+``ring_resets`` compares the top's ID in its first ring read and again after
+a write to ID. Run ``noisy`` compares the ID frame of node 0 while
+``core_clk`` is held. Run ``test_mode`` compares every ID read that its
+release sweep finds answered 0x01. Run ``ring_short`` compares node 0's ID
+after every cut frame. Each of them fails on the first such read. The first
+three are among the twelve runs of the design's bench and ``ring_short`` is
+an extra run, so the bench check and the netlist runs fail until the
+constant changes with the RTL.
+
+**DR-31.** The revision rule "0x00 in release 1.0 and 0x01 from release 1.1"
+is written for "the block's logic" in a text that defines the block field
+for both the top and the engines. An engine of release 1.1 reads 0x7DEC0E00,
+whose revision 0x00 that text assigns to release 1.0. The engine's ID row,
+which gives the value, names no fields and no release.
+
+**DR-33.** Take DISCARDED cleared by a ring write and one stray symbol beat
+sent at the port. In the RTL the beat is registered at the port, marked in
+the next cycle and counted at the second ``core_clk`` edge after it
+transfers. The access of the write falls somewhere in the 3 or 4
+``ring_clk`` cycles that the executing node adds to a frame. A bench that
+moves the beat one edge at a time reads 0, 0, 1, 1. A design that drops the
+event of the write's cycle reads 0, 0, 0, 1, which is the same picture one
+edge later. The specification gives neither latency, so the ports alone
+cannot separate the two.
+
+**DR-35.** The counter table can only be reached at the maximum by
+presetting a counter. The runs as first written forced ``dut.u_regs.crc_failures``
+and its three neighbours for one ``core_clk`` cycle, from the file that also
+holds the design's twelve runs, and they were listed as extra runs of the
+top's sign-off configuration. The sign-off's rules for the bench exclude a
+bench that reaches inside the design. Counting up instead takes
+4,294,967,296 events, one a cycle at best, which is 33.6 s of ``core_clk``
+at 128 MHz and far beyond the 40 s of simulation that all runs share. The
+property check (``make prove-counters``) proves every row of the table for all four counters by induction
+of length 1, and it fails on the release 1.0 RTL (wrapping error counters)
+and on a copy whose clear drops the event.

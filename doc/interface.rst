@@ -750,10 +750,9 @@ Top registers
      - ID
      - RO
      - Top identifier: [31:16] 0x7DEC, the product code of Thuban-TDEC;
-       [15:8] the block, 0x01 for the top and 0x0E for an engine; [7:0] the
-       revision of the block's logic, 0x00 in release 1.0 and 0x01 from
-       release 1.1, whose top counts errors up to a limit (CRC_FAILURES and
-       DISCARDED).
+       [15:8] 0x01, the top; [7:0] the revision of the top's logic, 0x00 in
+       release 1.0 and 0x01 from release 1.1, whose top counts errors up to
+       a limit (CRC_FAILURES and DISCARDED).
      - 0x7DEC0101
    * - 0x01
      - CONTROL
@@ -858,9 +857,12 @@ event of the write's cycle is then kept:
      - n
      - n
 
-A core reset clears all four counters; a ring reset leaves them as they are.
+A core reset clears all four counters, and a ring reset leaves them as they are.
 A read returns the value before the cycle's event, and the access does not
-change the count, also while a counter stands at 0xFFFFFFFF.
+change the count, also while a counter stands at 0xFFFFFFFF. DISCARDED counts
+a dropped beat at the second ``core_clk`` edge after the edge at which the beat
+transfers, so a clearing write whose access takes effect at that edge keeps
+the beat.
 
 Waveform table
 ~~~~~~~~~~~~~~
@@ -934,7 +936,9 @@ The four engines have the same registers.
    * - 0x00
      - ID
      - RO
-     - Engine identifier.
+     - Engine identifier: [31:16] 0x7DEC, the product code; [15:8] 0x0E, an
+       engine; [7:0] the revision of the engine's logic, 0x00 in releases 1.0
+       and 1.1.
      - 0x7DEC0E00
    * - 0x01
      - CONTROL
