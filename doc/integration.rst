@@ -372,8 +372,9 @@ In functional operation you hold ``test_mode`` and ``scan_en`` at 0.
 on, and decoding then gives wrong payloads, so it serves scan alone. In scan
 shift (``constraints/tdec_top_scan_shift.sdc``) ``test_mode`` and ``scan_en``
 are 1, both clocks run at 25 ns (40 MHz), every port has 5 ns of input or
-output delay, and the SRAM enables are held off. Every flip-flop is a scan
-flip-flop, and no chain mixes clocks.
+output delay, and the SRAM enables are held off. Every flip-flop but the
+spares is a scan flip-flop, and no chain mixes clocks. The spare flip-flops,
+72 in each engine and 24 in the top, are on no chain (see `Spare cells`_).
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, both on the notch edge.
 The lengths are from the layout's chain reports
@@ -422,6 +423,90 @@ memory arrays can be tested only through the decoder's function.
      - its register, gated by ``scan_en``
      - held off while ``scan_en`` is 1
 
+
+Spare cells
+-----------
+
+Release 1.1 adds spare cells to both levels for a later fix in metal alone.
+A cluster holds two NAND2, a NAND3, two NOR2, a NOR3, an AOI21, an OAI21, an
+AOI22, two inverters, two buffers, a two-input multiplexer and two
+flip-flops with reset (``sg13g2_dfrbpq_1``), with every input tied low
+through five tie cells, and its outputs open. The flip-flops sit in reset
+with their clocks held low, take no part in scan and appear in no timing
+view. Instance names are ``spare_CLUSTER_CELL`` (such as ``spare_c07_mux20``)
+and tie nets ``spare_CLUSTER_tieN_low``. *Thuban-TDEC design
+specification*, section Release 1.1, gives the derivation and the layers
+that a metal-only fix may touch: Metal1 to TopMetal2 and their vias, with
+signals on Metal2 to Metal5 in an engine and on Metal2 to TopMetal1 at the
+top.
+
+Each engine holds 36 clusters (10,386 um2, 1.00% of its logic area) and the
+top 12 (3,462 um2, 1.02%). The boxes below enclose each cluster's cells, from
+the patch stage's report (``LEVEL/reports/patch_cells.rpt``, run P1). A few
+cells that found no free site clear of the base wires near their cluster
+stand up to 120 um away, which widens clusters c04 and c08 of the engine.
+
+Spare clusters of the engine (each of the four copies, in the engine's own coordinates):
+
+========  ======================  ======================  ==========================
+Cluster   x (um)                  y (um)                  Placed
+========  ======================  ======================  ==========================
+c00       648.0 to 675.4          257.0 to 275.9          beside u_ctrl
+c01       678.7 to 712.8          253.3 to 275.9          beside u_ctrl
+c02       1,409.3 to 1,435.7      83.2 to 105.8           beside u_ring_node
+c03       91.7 to 122.4           423.4 to 446.0          logic bin 0,1
+c04       30.2 to 119.0           706.9 to 858.1          logic bin 0,2
+c05       7.2 to 41.3             1,168.0 to 1,186.9      logic bin 0,3
+c06       74.9 to 107.0           1,209.6 to 1,236.1      logic bin 0,4
+c07       409.4 to 440.2          415.8 to 434.7          logic bin 1,1
+c08       457.0 to 487.2          710.6 to 790.0          logic bin 1,2
+c09       443.0 to 480.0          948.8 to 979.0          logic bin 1,3
+c10       410.9 to 438.2          1,194.5 to 1,213.4      logic bin 1,4
+c11       649.9 to 679.7          336.4 to 351.5          logic bin 2,1
+c12       671.0 to 697.9          1,134.0 to 1,152.9      logic bin 2,4
+c13       829.9 to 859.2          234.4 to 257.0          logic bin 3,0
+c14       930.2 to 960.5          400.7 to 419.6          logic bin 3,1
+c15       766.6 to 827.0          706.9 to 744.7          logic bin 3,2
+c16       790.1 to 815.0          1,005.5 to 1,024.4      logic bin 3,3
+c17       796.3 to 828.0          1,171.8 to 1,198.3      logic bin 3,4
+c18       941.8 to 969.6          1,515.8 to 1,534.7      logic bin 3,5
+c19       923.0 to 955.7          11.3 to 37.8            logic bin 4,0
+c20       1,276.8 to 1,304.2      189.0 to 215.5          logic bin 4,0
+c21       851.5 to 880.3          551.9 to 574.6          logic bin 4,1
+c22       1,290.2 to 1,320.0      415.8 to 438.5          logic bin 4,1
+c23       948.0 to 980.2          740.9 to 763.6          logic bin 4,2
+c24       1,215.8 to 1,244.6      756.0 to 790.0          logic bin 4,2
+c25       960.5 to 987.4          895.9 to 914.8          logic bin 4,3
+c26       1,159.2 to 1,184.6      873.2 to 892.1          logic bin 4,3
+c27       988.8 to 1,019.5        1,277.6 to 1,292.8      logic bin 4,4
+c28       1,000.8 to 1,027.7      1,304.1 to 1,323.0      logic bin 4,4
+c29       1,021.0 to 1,051.7      1,459.1 to 1,489.3      logic bin 4,5
+c30       1,317.6 to 1,345.0      151.2 to 170.1          logic bin 5,0
+c31       1,309.0 to 1,338.2      434.7 to 453.6          logic bin 5,1
+c32       1,301.3 to 1,336.8      676.6 to 695.5          logic bin 5,2
+c33       1,389.6 to 1,419.8      1,035.7 to 1,054.6      logic bin 5,3
+c34       1,413.1 to 1,435.2      1,103.8 to 1,126.4      logic bin 5,4
+c35       1,276.8 to 1,307.5      1,425.1 to 1,444.0      logic bin 5,5
+========  ======================  ======================  ==========================
+
+Spare clusters of the top:
+
+========  ======================  ======================  ==========================
+Cluster   x (um)                  y (um)                  Placed
+========  ======================  ======================  ==========================
+c00       2,703.8 to 2,737.0      1,266.3 to 1,289.0      beside u_regs
+c01       2,736.0 to 2,766.2      1,277.6 to 1,296.5      beside u_regs
+c02       2,431.7 to 2,462.9      1,553.6 to 1,580.0      beside u_ring_node
+c03       1,686.2 to 1,715.5      1,708.6 to 1,727.5      logic bin 2,3
+c04       2,587.2 to 2,615.0      359.1 to 374.2          logic bin 4,0
+c05       2,317.4 to 2,346.7      926.1 to 948.8          logic bin 4,1
+c06       2,656.3 to 2,683.7      877.0 to 895.9          logic bin 4,1
+c07       2,305.0 to 2,335.7      1,398.6 to 1,417.5      logic bin 4,2
+c08       2,382.2 to 2,412.5      1,447.7 to 1,470.4      logic bin 4,2
+c09       2,674.1 to 2,705.3      1,444.0 to 1,466.6      logic bin 4,2
+c10       2,794.6 to 2,823.8      1,478.0 to 1,496.9      logic bin 4,2
+c11       2,786.4 to 2,805.1      1,277.6 to 1,300.3      logic bin 5,2
+========  ======================  ======================  ==========================
 
 Keep-outs
 ---------

@@ -634,6 +634,155 @@ specification's schedule and widths fix (the two window buffers, the SRAM regist
 metrics), which alone take 65% of the budget, and the 48 add-compare-select lanes that the
 specification's throughput needs.
 
+Release 1.1: functional patch and spare cells
+---------------------------------------------
+
+Release 1.1 changes the top's error counters (CRC_FAILURES and DISCARDED stop at 0xFFFFFFFF) and
+its ID (0x7DEC0101). It is built as an ECO on the routed layout of release 1.0 (L13), not as a new
+layout, and the same step places spare cells in both levels so that the next fix can be made in
+metal alone.
+
+Base of the patch
+~~~~~~~~~~~~~~~~~
+
+The layout stages are synthesized from the RTL of release 1.0. Only ``rtl/top/tdec_regs.sv``
+changed, so the Makefile swaps it for its release 1.0 copy, ``rtl/release_1_0/tdec_regs.sv``, in
+the top's layout synthesis (``LAYOUT_RTL_tdec_top``). The changed RTL is synthesized on its own
+(``make resynth-top``) as the reference of the patch. With the same inputs the base rebuilds bit
+for bit.
+
+=================================  ==================  ==================
+Base file (build b14)              SHA-256, first 16   Same as L13
+=================================  ==================  ==================
+top netlist from synthesis         737cb2db8ffc808b    yes
+engine ECO DEF                     a6075430446256bf    yes
+top ECO DEF                        62c196dbeb5de4ba    yes
+engine views, three corners        as in b13           yes, byte for byte
+=================================  ==================  ==================
+
+A checkout of commit ``65ef68c`` still builds release 1.0, which holds neither the copy nor the
+patch stage.
+
+Patch stage
+~~~~~~~~~~~
+
+``flow/patch/patch.tcl`` runs after the timing ECO on each level and writes its set to
+``build/LEVEL/patch/``. It reads the ECO set of the base, applies the level's functional patch, adds
+the spare clusters, places every new cell with all base cells locked, routes only the nets of the new
+cells and writes the netlist, DEF, extraction, constraints and GDS. The engine's views are written
+again from the patched engine (``build/tdec_engine/abstract_patch/``).
+
+The top's patch is written by hand in ``flow/patch/release_1_1.tcl``. Each bit of the two error
+counters takes an OR of its old next-state logic and a hold term, hold = full AND NOT (write to the
+counter). While a counter is full and not written, its next value is all ones whatever the old logic
+gives, and otherwise the old logic is already right. Bit 0 of the ring node's answer register takes
+an OR with a read of address 0, which turns the ID's revision to 0x01.
+
+=====================================================  =======  =========
+Patch cells                                            Cells    Area
+=====================================================  =======  =========
+address and write decode from the ring node's access   4        42 um2
+registers
+full test, hold term and four hold buffers, per        16       167 um2
+counter
+OR at each counter bit's D pin, 32 per counter         32       290 um2
+ID read and the OR at ``answer_data[0]``               3        33 um2
+total for two counters                                 103      989 um2
+=====================================================  =======  =========
+
+A new cell goes first to the centre of the cells it joins and is then legalized by the detailed
+placer with every base cell locked. Where a base net's Metal1 wire or Via1 lies inside the new cell,
+or a pin has no free Metal2 track above it, the cell moves to the nearest legal site that is clear,
+searched within 40 um and then within 120 um. The router moves neighbouring wires, the clock's
+included, to reach a shut-in pin whatever their wire type, so every other net whose wires come
+within 30 um of a touched net is held during routing: its wires are copied as special wires, its own
+wire is set aside and put back unchanged afterwards. Fill is taken out before placement and put back
+after routing.
+
+``scripts/def_compare.py`` compares the base and patched DEFs on every build (the ``patch.checked``
+rule). It fails where a base cell moves or goes, where a net whose connections did not change has
+other wires, or where the special nets, pins, rows or die area change.
+
+=====================================  ==============  ==============
+Patch of L13 (build b14)               Engine          Top
+=====================================  ==============  ==============
+cells added                            756             355
+base cells moved, resized, removed     0, 0, 0         0, 0, 0
+nets added                             180             163
+base nets rewired and so rerouted      0               139
+other nets rerouted                    0               0
+fill cells removed, added              1,579, 1,113    1,424, 1,232
+router violations                      0               0
+worst setup, hold slack (stage)        +0.195, +0.095  +0.370, +0.072
+                                       ns              ns
+=====================================  ==============  ==============
+
+The equivalence step proves the patched top equal to the changed RTL, and the base top equal to the
+release 1.0 RTL and unequal to the changed RTL (``make equivalence-top-base``). The sign-off's
+register comparison on the base against the changed RTL names exactly the 65 changed registers:
+``u_regs.crc_failures[31:0]``, ``u_regs.discarded[31:0]`` and ``u_ring_node.answer_data[0]``
+(run P1).
+
+Spare cells
+~~~~~~~~~~~
+
+A cluster holds the gates a small fix needs and two flip-flops with a reset, so that a fix can add
+state. Every input is tied low through a tie cell of at most eight inputs, so a flip-flop sits in
+reset with its clock held and every output is a constant and open. The spares are on no scan chain
+and take ``set_dont_touch``, so later repairs leave them.
+
+======================  =====================  ======  ==========
+Cells of a cluster      Cell                   Count   Area (um2)
+======================  =====================  ======  ==========
+NAND2                   ``sg13g2_nand2_2``     2       21.8
+NAND3                   ``sg13g2_nand3_1``     1       9.1
+NOR2                    ``sg13g2_nor2_2``      2       21.8
+NOR3                    ``sg13g2_nor3_1``      1       9.1
+AOI21                   ``sg13g2_a21oi_1``     1       9.1
+OAI21                   ``sg13g2_o21ai_1``     1       9.1
+AOI22                   ``sg13g2_a22oi_1``     1       10.9
+inverter                ``sg13g2_inv_4``       2       21.8
+buffer                  ``sg13g2_buf_4``       1       14.5
+buffer                  ``sg13g2_buf_2``       1       9.1
+multiplexer             ``sg13g2_mux2_1``      1       18.1
+flip-flop with reset    ``sg13g2_dfrbpq_1``    2       98.0
+tie low                 ``sg13g2_tielo``       5       36.3
+cluster                                        21      288.5
+======================  =====================  ======  ==========
+
+Each level gets 1% of its logic area in clusters, rounded to whole clusters. Three clusters stand
+beside the control logic, at the centroid of its registers: two at the engine's sequencer and
+control (``u_ctrl``) and one at its ring node, and two at the top's registers (``u_regs``) and one at
+its ring node. The rest are shared over a grid of the core (6 x 6 bins in the engine, 8 x 6 in the
+top) in proportion to the logic area in each bin, at the centroid of that logic, so none falls in a
+channel or an empty corner. Each cluster point then moves to the nearest 30 x 30 um square with
+twice a cluster's area free, and the clear-site rule above applies to each cell. The stage checks
+that no cell lies on a macro halo, a channel or another keep-out.
+
+==========  =============  ===========  =======================  ================
+Level       Logic area     Clusters     Spare area               Utilization
+                                                                 with spares
+==========  =============  ===========  =======================  ================
+engine      1,033,424 um2  36           10,386 um2, 1.00%        62.38% against
+                                                                 62%
+top         338,424 um2    12           3,462 um2, 1.02%         not judged
+==========  =============  ===========  =======================  ================
+
+The engine's utilization counts the standard cells over the core less macros and halos, as the
+floorplan check does on the routed patch set (run P1). The layout flow now places spares in every
+layout, since the patch stage runs on each build. ``doc/integration.rst`` lists each cluster and its
+place.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A later fix connects spare pins in the metal and via layers alone: Metal1 to Metal5, TopMetal1 and
+TopMetal2, and Via1 to Via4, TopVia1 and TopVia2. The base layers (Activ, GatPoly, the implants,
+wells and Cont) stay, and with them every cell and the contacts to its pins. A spare is freed by
+cutting its tie wire on Metal1 or Metal2 and routing the new net to its Metal1 pin. Signals route on
+Metal2 to Metal5 in an engine and on Metal2 to TopMetal1 at the top, so a fix keeps to those layers
+and leaves the power grid on TopMetal1 and TopMetal2 as it is.
+
 Reference model and test cases
 ------------------------------
 
