@@ -37,6 +37,60 @@ foreach script $patch_scripts {
     source $script
 }
 
+# Buffer the base nets that the patch loads beyond the fanout limit
+# A base register's output that already drives the limit gets a buffer, which takes the patch's loads
+# and the base loads farthest from the register, so that neither net drives more than the limit.
+set fanout_buffers 0
+foreach name [lsort [lsearch -all -inline -not -glob [lmap inst [$block getInsts] { $inst getName }] spare_*]] {
+    if {[dict exists $base $name]} continue
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} continue
+        set sinks {}
+        set added_sinks {}
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} {
+                lappend sinks $other
+                if {![dict exists $base [[$other getInst] getName]]} {
+                    lappend added_sinks $other
+                }
+            } elseif {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {[llength $sinks] <= $patch_max_fanout || $driver eq "" || ![dict exists $base [$driver getName]]} continue
+
+        # Move the patch's loads and the farthest base loads behind the buffer
+        lassign [$driver getLocation] x y
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $patch_fanout_buffer] eco11_fanout$fanout_buffers]
+        set buffered [odb::dbNet_create $block eco11_fanout${fanout_buffers}_out]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffered
+        set moving $added_sinks
+        set base_sinks {}
+        foreach other $sinks {
+            if {$other ni $added_sinks} {
+                lassign [[$other getInst] getLocation] sink_x sink_y
+                lappend base_sinks [list [expr {abs($sink_x - $x) + abs($sink_y - $y)}] $other]
+            }
+        }
+        foreach entry [lsort -integer -decreasing -index 0 $base_sinks] {
+            if {[llength $sinks] - [llength $moving] + 1 <= $patch_max_fanout} break
+            lappend moving [lindex $entry 1]
+        }
+        if {[llength $moving] > $patch_max_fanout} {
+            error "patch: [$net getName] would drive [llength $moving] loads behind its buffer"
+        }
+        foreach other $moving {
+            $other disconnect
+            $other connect $buffered
+        }
+        puts "patch: [$net getName] buffered by eco11_fanout$fanout_buffers, [llength $moving] loads moved"
+        incr fanout_buffers
+    }
+}
+
 # Add the spare clusters
 set cluster_area [spare_cluster_area]
 set logic_area 0.0

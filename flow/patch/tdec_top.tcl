@@ -27,3 +27,7 @@ set spare_room 2.0
 set clear_reach 40.0
 set clear_far_reach 120.0
 set clear_spacing 0.45
+
+# Fanout limit of the cells' Liberty, which the sign-off holds, and the buffer for the base nets over it
+set patch_max_fanout 8
+set patch_fanout_buffer sg13g2_buf_2
