@@ -687,8 +687,13 @@ full test, hold term and four hold buffers, per        16       167 um2
 counter
 OR at each counter bit's D pin, 32 per counter         32       290 um2
 ID read and the OR at ``answer_data[0]``               3        33 um2
-total for two counters                                 103      989 um2
+buffers on ``reg_addr[3:0]``, for the fanout limit     4        36 um2
+total                                                  107      1,025 um2
 =====================================================  =======  =========
+
+Four of the address registers already drove the cells' fanout limit of 8, so the stage gives each a
+buffer that takes the patch's loads and, where still needed, the base load farthest from the
+register (two base loads moved in all).
 
 A new cell goes first to the centre of the cells it joins and is then legalized by the detailed
 placer with every base cell locked. Where a base net's Metal1 wire or Via1 lies inside the new cell,
@@ -706,12 +711,12 @@ other wires, or where the special nets, pins, rows or die area change.
 =====================================  ==============  ==============
 Patch of L13 (build b14)               Engine          Top
 =====================================  ==============  ==============
-cells added                            756             355
+cells added                            756             359
 base cells moved, resized, removed     0, 0, 0         0, 0, 0
-nets added                             180             163
+nets added                             180             167
 base nets rewired and so rerouted      0               139
 other nets rerouted                    0               0
-fill cells removed, added              1,579, 1,113    1,424, 1,232
+fill cells removed, added              1,579, 1,113    1,432, 1,244
 router violations                      0               0
 worst setup, hold slack (stage)        +0.195, +0.095  +0.370, +0.072
                                        ns              ns
@@ -765,7 +770,7 @@ Level       Logic area     Clusters     Spare area               Utilization
 ==========  =============  ===========  =======================  ================
 engine      1,033,424 um2  36           10,386 um2, 1.00%        62.38% against
                                                                  62%
-top         338,424 um2    12           3,462 um2, 1.02%         not judged
+top         338,460 um2    12           3,462 um2, 1.02%         not judged
 ==========  =============  ===========  =======================  ================
 
 The engine's utilization counts the standard cells over the core less macros and halos, as the

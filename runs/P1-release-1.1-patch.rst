@@ -29,7 +29,7 @@ The cells now go to sites clear of the base wires instead: no base
 Metal1 or Via1 inside the cell and a free Metal2 track over each pin
 (0.45 um from other Metal2), searched within 40 um and then 120 um. 146
 of 756 engine cells moved for it (3 of them beyond 40 um, in cluster c04),
-67 of 355 at the top, and no net was left free.
+72 of 359 at the top, and no net was left free.
 
 ============================  ==============  ==============
 Engine                        Nets held only  Clear sites
@@ -50,20 +50,26 @@ each patch cell and its output net had one name:
 
 The nets are now named ``spare_CLUSTER_tieN_low`` and ``CELL_out``.
 
+The top's first sign-off on this build (SO17) then failed its fanout
+check, since the patch's address decode loaded four address registers
+that already drove the cells' limit of 8. The stage now buffers such nets
+(four buffers, two base loads moved), and the figures below are those of
+the stage after that change.
+
 Result
 ------
 
 ======================================  ================  ================
 Patch (``reports/patch*.rpt``)          Engine            Top
 ======================================  ================  ================
-patch cells                             0                 103, 989 um2
+patch cells                             0                 107, 1,025 um2
 spare clusters, area                    36, 10,386 um2    12, 3,462 um2
-cells added                             756               355
+cells added                             756               359
 base cells moved, resized, removed      0                 0
-nets added                              180               163
+nets added                              180               167
 nets rewired (and so rerouted)          0                 139
 other nets rerouted                     0                 0
-fill removed, added                     1,579, 1,113      1,424, 1,232
+fill removed, added                     1,579, 1,113      1,432, 1,244
 router violations, unrouted nets        0, 0              0, 0
 setup, hold before (ECO set)            +0.199, +0.095    +0.371, +0.073
 setup, hold after                       +0.195, +0.095    +0.370, +0.072
