@@ -4,7 +4,7 @@ Runs
 Every run that decided something is listed here, with a record of its own.
 Layout runs are named L, trials from a stage of a layout run by a letter,
 synthesis runs S, sign-off runs SO, runs of the own checks on both levels
-flat F, and verification runs V. Setup slack is at the slow corner
+flat F, verification runs V, and runs of the patch stage P. Setup slack is at the slow corner
 (1.08 V, 125 C) after extraction, hold the worse of the slow and fast
 corners. Overflow counts global-route gcell edges over their adjusted
 capacity. Area is standard-cell area without macros.
@@ -412,3 +412,43 @@ capacity. Area is standard-cell area without macros.
      - 0
      - 337,435
      - :doc:`SO15-release-runs`
+   * - P1
+     - engine / top (L13)
+     - patch stage, routed
+     - +0.195 / +0.370
+     - 0 / 0
+     - +0.095 / +0.072
+     - n/a
+     - 0 / 0
+     - 1,043,810 / 341,922
+     - :doc:`P1-release-1.1-patch`
+   * - SO16
+     - engine (P1)
+     - whole sign-off, PASS
+     - +0.295
+     - 0
+     - +0.088
+     - n/a
+     - 0
+     - 1,043,810
+     - :doc:`SO16-patched-signoff`
+   * - SO17
+     - top (P1, first patch)
+     - whole sign-off, stopped (electrical: fanout)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 341,886
+     - :doc:`SO16-patched-signoff`
+   * - SO18
+     - top (P1)
+     - whole sign-off, OPEN (goal die_area_um2)
+     - +0.147
+     - 0
+     - +0.077
+     - n/a
+     - 0
+     - 341,920
+     - :doc:`SO16-patched-signoff`
