@@ -452,3 +452,33 @@ capacity. Area is standard-cell area without macros.
      - 0
      - 341,920
      - :doc:`SO16-patched-signoff`
+   * - SO19
+     - engine (release 1.1)
+     - whole sign-off by ``make signoff``, PASS
+     - +0.295
+     - 0
+     - +0.088
+     - n/a
+     - 0
+     - 1,043,810
+     - :doc:`SO19-release-1.1`
+   * - SO20
+     - top (release 1.1)
+     - whole sign-off by ``make signoff``, OPEN (goal die_area_um2)
+     - +0.147
+     - 0
+     - +0.077
+     - n/a
+     - 0
+     - 341,922
+     - :doc:`SO19-release-1.1`
+   * - F3
+     - both (release 1.1)
+     - own checks, flat (func slow / fast)
+     - +0.195 / +1.634
+     - 0
+     - +0.071
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`SO19-release-1.1`
