@@ -10,12 +10,14 @@ the payload leaves at the west end of the long leg, toward the packet
 processor. The block runs on one supply pair, VDD and VSS, which you connect on
 TopMetal2.
 
-Every figure here comes from the hand-off layout, run L13, or from the own
-checks on it, run F2, and names the run that measured it. The record of each
-run is in ``runs/``. The block is not signed off. The engine's whole
-sign-off of L13 gave SIGNOFF PASS (SO11). The top's whole sign-off of L13
-(SO13) gave SIGNOFF OPEN, with the outline goal as its only open item. The section
-`What was not checked`_ lists every open item that concerns you.
+The hand-off layout is release 1.1: layout L13 of release 1.0 with a
+functional patch of the top's registers and spare cells in both levels (run
+P1). The patch moved no cell and no wire of L13, so the outline, pins, grid
+and clock figures of L13 stand, and each figure here names the run that
+measured it. The record of each run is in ``runs/``. The block is not signed
+off. The engine's whole sign-off of release 1.1 gave SIGNOFF PASS (SO19). The
+top's (SO20) gave SIGNOFF OPEN, with the outline goal as its only open item.
+The section `What was not checked`_ lists every open item that concerns you.
 
 Outline
 -------
@@ -190,24 +192,24 @@ the ``ring_clk`` arrival.
 
 The figures below are from the two-level clock report of the hand-off
 (``clock_slow.rpt`` and ``clock_fast.rpt``), which times both levels flat on
-the hand-off SPEF (F2). Every row of the report is met at both corners.
+the hand-off SPEF (F3). Every row of the report is met at both corners.
 
 =============================================  =========  =========  ===============
 Figure                                         Slow       Fast       Run
 =============================================  =========  =========  ===============
-mean ``core_clk`` arrival, top's flip-flops    2.199 ns   0.994 ns   F2
-``core_clk`` at the engines' clock ports       0.700 to   0.318 to   F2
+mean ``core_clk`` arrival, top's flip-flops    2.199 ns   0.994 ns   F3
+``core_clk`` at the engines' clock ports       0.700 to   0.318 to   F3
 (early to late)                                0.859 ns   0.376 ns
-spread of the mean port arrivals               0.065 ns   0.013 ns   F2
-``core_clk`` insertion, latest sink            2.464 ns   1.093 ns   F2
+spread of the mean port arrivals               0.065 ns   0.013 ns   F3
+``core_clk`` insertion, latest sink            2.464 ns   1.093 ns   F3
 (limit 5.1 ns)
-``core_clk`` skew over all 33,648 flip-flops   0.317 ns   0.122 ns   F2
+``core_clk`` skew over all 33,648 flip-flops   0.318 ns   0.122 ns   F3
 and SRAM clock pins (limit 0.7 ns)
-spread within the top (share 0.25 ns)          0.084 ns   0.059 ns   F2
-spread within each engine (share 0.25 ns)      0.149 ns   0.079 ns   F2
-engines against each other and the top         0.046 ns   0.011 ns   F2
+spread within the top (share 0.25 ns)          0.084 ns   0.059 ns   F3
+spread within each engine (share 0.25 ns)      0.150 ns   0.079 ns   F3
+engines against each other and the top         0.046 ns   0.011 ns   F3
 (share 0.10 ns)
-SRAM clock ahead of its registers              0.133 to   0.055 to   F2
+SRAM clock ahead of its registers              0.126 to   0.052 to   F3
 (0 to 0.3 ns)                                  0.189 ns   0.080 ns
 =============================================  =========  =========  ===============
 
@@ -220,7 +222,8 @@ Engine port budgets
 The hand-off's budget tables (``port_budgets_slow.txt`` and
 ``port_budgets_fast.txt``) split each engine port's path between the engine
 and the top, in functional mode, and measure each side on flat timing of
-both levels of L13. ``make handoff`` wrote them from the same inputs as F2.
+both levels of release 1.1. ``make handoff`` wrote them from the same inputs
+as F3.
 Each budget counts from the clock at the engine's own reference register,
 whose arrival is given below. For an input the budget is the latest arrival at the engine's pin that
 the engine's constraints allow. For an output it is the earliest time at
@@ -232,39 +235,40 @@ engines. Every minimum budget is 0 ns.
 Port group            Dir    Clock      Bits   Max budget   Late margin,            Early margin,
                                                             slow / fast             slow / fast
 ====================  =====  =========  =====  ===========  ======================  ==================
-``disp_data``         in     core_clk   64     5.0 ns       2.142 / 3.848           0.823 / 0.338
-``disp_last``         in     core_clk   1      5.0 ns       2.910 / 4.094           1.271 / 0.490
+``disp_data``         in     core_clk   64     5.0 ns       2.131 / 3.844           0.823 / 0.338
+``disp_last``         in     core_clk   1      5.0 ns       2.909 / 4.094           1.272 / 0.490
 ``disp_valid``        in     core_clk   1      5.0 ns       3.210 / 4.243           0.230 / 0.106
 ``res_ready``         in     core_clk   1      5.0 ns       2.987 / 4.162           0.248 / 0.114
 ``ring_in_data``      in     ring_clk   8      18.0 ns      15.681 / 17.031         0.414 / 0.167
 ``ring_in_valid``     in     ring_clk   1      18.0 ns      15.982 / 17.153         0.425 / 0.171
-``scan_in``           in     core_clk   4      5.0 ns       **-1.057 / -0.478**     0.132 / 0.058
-``scan_in``           in     ring_clk   1      5.0 ns       **-1.323 / -0.571**     0.387 / 0.146
-``disp_ready``        out    core_clk   1      2.81 ns      3.034 / 4.077           0.329 / 0.075
+``scan_in``           in     core_clk   4      5.0 ns       **-1.066 / -0.482**     0.123 / 0.054
+``scan_in``           in     ring_clk   1      5.0 ns       **-1.324 / -0.574**     0.387 / 0.147
+``disp_ready``        out    core_clk   1      2.81 ns      3.034 / 4.077           0.327 / 0.074
 ``res_data``          out    core_clk   32     2.81 ns      2.879 / 4.014           0.078 / 0.029
-``res_last``          out    core_clk   1      2.81 ns      3.273 / 4.155           0.095 / 0.030
+``res_last``          out    core_clk   1      2.81 ns      3.272 / 4.154           0.095 / 0.030
 ``res_status``        out    core_clk   1      2.81 ns      3.395 / 4.217           0.195 / 0.071
 ``res_valid``         out    core_clk   1      2.81 ns      3.223 / 4.157           0.245 / 0.081
-``ring_out_data``     out    ring_clk   8      22.0 ns      15.815 / 16.976         0.408 / 0.132
-``ring_out_valid``    out    ring_clk   1      22.0 ns      16.160 / 17.118         0.412 / 0.132
-``scan_out``          out    core_clk   4      2.81 ns      **-1.547 / -0.795**     0.143 / 0.001
-``scan_out``          out    ring_clk   1      35.0 ns      **-1.455 / -0.750**     0.239 / 0.065
+``ring_out_data``     out    ring_clk   8      22.0 ns      15.814 / 16.976         0.409 / 0.132
+``ring_out_valid``    out    ring_clk   1      22.0 ns      16.173 / 17.123         0.412 / 0.132
+``scan_out``          out    core_clk   4      2.81 ns      **-1.582 / -0.791**     **0.135 / -0.003**
+``scan_out``          out    ring_clk   1      35.0 ns      **-1.454 / -0.749**     0.238 / 0.061
 ====================  =====  =========  =====  ===========  ======================  ==================
 
 The scan ports exceed their functional budgets at both corners. The top's
 own constraints give its scan ports 5 ns of external delay, which is the
 whole top share of these paths, so the wire from the pin to each engine has
-no share left. The paths through these ports are timed flat and pass in both
-modes (F2), so the miss lies in the split of the budget. The dispatch,
+no share left, and ``scan_out`` keeps 0.003 ns less than its early budget at
+the fast corner. The paths through these ports are timed flat and pass in
+both modes (F3), so the miss lies in the split of the budget. The dispatch,
 result and ring ports keep within their budgets at both corners, with at
 least 0.029 ns of early margin.
 
 ==========  ===================================  ========  ========  ===============
 Clock       Engine reference register            Slow      Fast      Run
 ==========  ===================================  ========  ========  ===============
-core_clk    ``u_load.u_sym_mem.wdata_q[6]``      2.184 to  0.983 to  L13, hand-off
+core_clk    ``u_load.u_sym_mem.wdata_q[6]``      2.184 to  0.983 to  hand-off
                                                  2.230 ns  0.990 ns
-ring_clk    ``u_ring_node.frame_data[22]``       1.167 to  0.521 to  L13, hand-off
+ring_clk    ``u_ring_node.frame_data[22]``       1.167 to  0.521 to  hand-off
                                                  1.214 ns  0.558 ns
 ==========  ===================================  ========  ========  ===============
 
@@ -392,7 +396,7 @@ Chains                      Clock      Through                 Length      Flip-
 
 ``scripts/scan_shift.py`` shifted through all 23 chains of the routed
 netlist, and through the 5 chains of one engine alone, in simulation with no
-wrong bit (F2). Only shift is constrained. Capture with ``scan_en`` at 0 and
+wrong bit (F3). Only shift is constrained. Capture with ``scan_en`` at 0 and
 ``test_mode`` at 1 is not timed, and no test patterns were made.
 
 The SRAM wrappers (``rtl/common/tdec_sram_*.sv``) tie off the macros' test and
@@ -522,31 +526,33 @@ wires to them cross the notch edge on Metal3.
 Hand-off files
 --------------
 
-``make handoff`` collects the views of a build's ECO sets into one folder
+``make handoff`` collects the views of a build's final sets (the patch
+stage's) into one folder
 (``$(BUILD)/handoff`` by default, or ``HANDOFF_DIR``) with a manifest,
 ``manifest.tsv``, that names for each file its size, its checksum, the build
 it came from, the commit and the command that made it (``flow/handoff.mk``
-and ``flow/handoff/``). The views of L13 were made by ``make handoff`` in a
-clean checkout of commit ``f6bba39`` from the L13 build at 4 layout threads,
-and the manifest check passed with 30 views.
+and ``flow/handoff/``). The views of release 1.1 were made by ``make
+handoff`` in the clean checkout of commit ``e0da5c7`` in which ``make
+signoff`` had built build b15, at 4 layout threads, and the manifest check
+passed with 30 views.
 
 ===================================  ===============================================  ==============================================================
 View                                 Files                                            How it is made
 ===================================  ===============================================  ==============================================================
-GDS of the engine                    ``tdec_engine.gds``                              copied from the engine's ECO stage
-GDS of the top, merged               ``tdec_top.gds``                                 copied from the top's ECO stage, which merges the four engines'
+GDS of the engine                    ``tdec_engine.gds``                              copied from the engine's patch stage
+GDS of the top, merged               ``tdec_top.gds``                                 copied from the top's patch stage, which merges the four engines'
                                                                                       and the SRAMs' GDS into it (``flow/finish/merge_gds.py``)
-LEF of the engine                    ``tdec_engine.lef``                              copied from the engine's abstract (``flow/abstract/abstract.tcl``)
-LEF of the subsystem                 ``tdec_top.lef``                                 ``flow/handoff/lef.tcl`` on the top's ECO database: the L, the
+LEF of the engine                    ``tdec_engine.lef``                              copied from the patched engine's abstract (``abstract_patch``)
+LEF of the subsystem                 ``tdec_top.lef``                                 ``flow/handoff/lef.tcl`` on the top's patched database: the L, the
                                                                                       pins and the blockages by layer
-Liberty of the engine                ``tdec_engine_slow.lib``, ``_typ``, ``_fast``    copied from the engine's abstract, one session a corner
+Liberty of the engine                ``tdec_engine_slow.lib``, ``_typ``, ``_fast``    copied from the patched engine's abstract, one session a corner
 Liberty of the subsystem             ``tdec_top_slow.lib``, ``_typ``, ``_fast``       ``flow/handoff/liberty.tcl``, one session a corner on the top's
-                                                                                      ECO database, with the engine's view and the top's SPEF of
+                                                                                      patched database, with the engine's view and the top's SPEF of
                                                                                       that corner
-netlists of each level               ``LEVEL.v``, ``LEVEL_power.v``                   copied from the ECO stage of each level
-flat netlist                         ``tdec_top_flat.v``, ``tdec_top_flat_power.v``   ``flow/handoff/netlist.tcl``: the top's ECO netlist with the
+netlists of each level               ``LEVEL.v``, ``LEVEL_power.v``                   copied from the patch stage of each level
+flat netlist                         ``tdec_top_flat.v``, ``tdec_top_flat_power.v``   ``flow/handoff/netlist.tcl``: the top's patched netlist with the
                                                                                       engine module once, without and with supply pins
-SPEF of each level                   ``LEVEL_slow.spef``, ``LEVEL_fast.spef``         copied from the ECO stage of each level, one nominal extraction
+SPEF of each level                   ``LEVEL_slow.spef``, ``LEVEL_fast.spef``         copied from the patch stage of each level, one nominal extraction
                                                                                       in both
 SDC of each level and mode           ``LEVEL_func.sdc``, ``LEVEL_scan_shift.sdc``     ``flow/handoff/sdc.tcl``, written from ``constraints/`` in a
                                                                                       session of each mode
@@ -566,17 +572,18 @@ and SPEF above and each engine's SPEF read at its instance, as
 What was not checked
 --------------------
 
-- The top's whole sign-off of L13 (SO13) gave SIGNOFF OPEN: 29 checks
-  passed, DRC, LVS and levels included, and the outline goal is open. The
-  engine's run (SO11) gave SIGNOFF PASS. Both levels' DRC and LVS take the
-  kit's SRAMs for black boxes, and the top's take each engine for the black
-  box that passed in SO11; the space between neighbouring SRAMs is checked
-  by ``scripts/sram_gaps.py`` on the engine's GDS (F2).
+- The top's whole sign-off of release 1.1 (SO20) gave SIGNOFF OPEN: 30
+  checks passed, DRC, LVS, levels and the frozen check against L13 included,
+  and the outline goal is open. The engine's run (SO19) gave SIGNOFF PASS.
+  Both levels' DRC and LVS take the kit's SRAMs for black boxes, and the
+  top's take each engine for the black box that passed in SO19; the space
+  between neighbouring SRAMs is checked by ``scripts/sram_gaps.py`` on the
+  engine's GDS (F3).
 - No drop was computed from your grid, and current density was not judged.
-- The scan ports miss their functional port budgets by up to 1.547 ns at the
-  slow corner (L13, hand-off), while flat timing through them passes.
+- The scan ports miss their functional port budgets by up to 1.582 ns at the
+  slow corner (release 1.1 hand-off), while flat timing through them passes.
 - The hand-off SPEF carries one nominal extraction at both corners, and flat
-  timing of L13 on the sign-off's own extraction was not run. On L8 that
+  timing of release 1.1 on the sign-off's own extraction was not run. On L8 that
   extraction took 0.106 ns off the flat setup slack and 0.074 ns off the hold
   slack (F1).
 - The typical corner, crosstalk, pulse width and scan capture were not timed
