@@ -482,3 +482,13 @@ capacity. Area is standard-cell area without macros.
      - n/a
      - n/a
      - :doc:`SO19-release-1.1`
+   * - V2
+     - top (release 1.1)
+     - limit runs, counter proof and their bad inputs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`V2-counter-limit`
