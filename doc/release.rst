@@ -88,7 +88,8 @@ build, the commit and the command of every file.
        two-level clock report at both corners, and ``manifest.tsv``
    * - RTL
      - ``rtl/common``, ``rtl/engine``, ``rtl/top``, with the file lists in
-       ``designs/``
+       ``designs/``, and ``rtl/release_1_0`` with the release 1.0 copy of the
+       top's registers, from which the layout's base is synthesized
      - the engine, the top and the wrappers of the SRAMs, clock gates and
        synchronizers
    * - Constraints
@@ -97,9 +98,9 @@ build, the commit and the command of every file.
        crossings
    * - Flow
      - ``Makefile``, ``flow/``, ``scripts/``, ``tools/``
-     - synthesis, floorplan, power grid, placement, clock tree, routing, ECO
-       and hand-off stages, the own checks, and the tool commands with their
-       versions (``tools/README.rst``)
+     - synthesis, floorplan, power grid, placement, clock tree, routing, ECO,
+       patch and hand-off stages, the own checks, and the tool commands with
+       their versions (``tools/README.rst``)
    * - Sign-off configuration
      - ``signoff/``
      - each level's configuration and locked limits, and ``signoff/pending``
