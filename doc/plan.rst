@@ -661,7 +661,7 @@ engine views, three corners        as in b13           yes, byte for byte
 =================================  ==================  ==================
 
 A checkout of commit ``65ef68c`` still builds release 1.0, which holds neither the copy nor the
-patch stage.
+patch stage: ``make pnr-eco`` in a clean checkout of it gave the same two ECO DEFs.
 
 Patch stage
 ~~~~~~~~~~~

@@ -124,7 +124,9 @@ the release commit, with ``build/`` as the output folder unless you set
 out the base of release 1.0 from ``rtl/release_1_0/tdec_regs.sv`` and then
 run the patch stage, so ``make pnr-patch`` gives the set of release 1.1 and
 ``make pnr-eco`` that of release 1.0. A checkout of ``65ef68c`` builds
-release 1.0 alone, as before.
+release 1.0 alone, as before: ``make pnr-eco`` in a clean checkout of it gave
+the DEFs of L13 byte for byte (engine ``a6075430446256bf``, top
+``62c196dbeb5de4ba``, the first 16 digits of their SHA-256) in 9.5 minutes.
 
 .. list-table::
    :header-rows: 1
