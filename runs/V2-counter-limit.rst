@@ -82,7 +82,7 @@ statements.
 CI
 --
 
-CI on clean clones of ``68954fc`` and ``e0da5c7`` ran ``function``,
+CI on clean clones of ``68954fc``, ``e0da5c7`` and ``6cff3f9`` ran ``function``,
 ``prove-counters``, ``bench-limit``, the patch stage, ``equivalence-engine``
 (the patched engine against its RTL), ``equivalence-top`` and
 ``equivalence-top-base`` with the rest of its steps: 12 passed, 0 failed
