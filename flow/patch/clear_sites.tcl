@@ -13,16 +13,7 @@ proc clear_index {regions tile} {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
-        set box [$wire getBBox]
-        set near 0
-        foreach region $regions {
-            lassign $region x0 y0 x1 y1
-            if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-                set near 1
-                break
-            }
-        }
-        if {!$near} continue
+        if {![box_near [spare_box [$wire getBBox]] $regions]} continue
         set shapes [odb::dbWireShapeItr]
         $shapes begin $wire
         while {[$shapes next $shape]} {

@@ -182,25 +182,12 @@ foreach inst $added {
 set margin [expr {round($patch_hold_margin * $dbu)}]
 set regions {}
 dict for {name net} $touched {
-    set x0 1e12
-    set y0 1e12
-    set x1 -1e12
-    set y1 -1e12
-    foreach iterm [$net getITerms] {
-        set box [[$iterm getInst] getBBox]
-        set x0 [expr {min($x0, [$box xMin])}]
-        set y0 [expr {min($y0, [$box yMin])}]
-        set x1 [expr {max($x1, [$box xMax])}]
-        set y1 [expr {max($y1, [$box yMax])}]
-    }
+    set boxes [lmap iterm [$net getITerms] { spare_box [[$iterm getInst] getBBox] }]
     if {[$net getWire] ne "NULL"} {
-        set box [[$net getWire] getBBox]
-        set x0 [expr {min($x0, [$box xMin])}]
-        set y0 [expr {min($y0, [$box yMin])}]
-        set x1 [expr {max($x1, [$box xMax])}]
-        set y1 [expr {max($y1, [$box yMax])}]
+        lappend boxes [spare_box [[$net getWire] getBBox]]
         odb::dbWire_destroy [$net getWire]
     }
+    lassign [box_union $boxes] x0 y0 x1 y1
     lappend regions [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
 }
 puts "patch: [llength $added] cells added, [dict size $touched] nets to route"
@@ -215,27 +202,7 @@ global_route -end_incremental
 set cell_tile [expr {round(10.0 * $dbu)}]
 set cell_boxes {}
 foreach inst $added {
-    lassign [spare_box [$inst getBBox]] x0 y0 x1 y1
-    for {set column [expr {$x0 / $cell_tile}]} {$column <= $x1 / $cell_tile} {incr column} {
-        for {set line [expr {$y0 / $cell_tile}]} {$line <= $y1 / $cell_tile} {incr line} {
-            dict lappend cell_boxes "$column $line" [list $x0 $y0 $x1 $y1]
-        }
-    }
-}
-proc crosses_new_cell {x0 y0 x1 y1} {
-    global cell_tile cell_boxes
-    for {set column [expr {$x0 / $cell_tile}]} {$column <= $x1 / $cell_tile} {incr column} {
-        for {set line [expr {$y0 / $cell_tile}]} {$line <= $y1 / $cell_tile} {incr line} {
-            if {![dict exists $cell_boxes "$column $line"]} continue
-            foreach box [dict get $cell_boxes "$column $line"] {
-                lassign $box a0 b0 a1 b1
-                if {$x1 > $a0 && $x0 < $a1 && $y1 > $b0 && $y0 < $b1} {
-                    return 1
-                }
-            }
-        }
-    }
-    return 0
+    clear_add_box cell_boxes $cell_tile {*}[spare_box [$inst getBBox]]
 }
 set held {}
 set freed {}
@@ -245,16 +212,7 @@ foreach net [$block getNets] {
     if {[dict exists $touched [$net getName]]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    set box [$wire getBBox]
-    set near 0
-    foreach region $regions {
-        lassign $region x0 y0 x1 y1
-        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-            set near 1
-            break
-        }
-    }
-    if {!$near} continue
+    if {![box_near [spare_box [$wire getBBox]] $regions]} continue
     set copies {}
     set crossing 0
     set shapes [odb::dbWireShapeItr]
@@ -265,18 +223,15 @@ foreach net [$block getNets] {
             set via [$shape getTechVia]
             if {$via eq "NULL"} {
                 set via [$shape getVia]
-                set bottom [[$via getBottomLayer] getName]
-            } else {
-                set bottom [[$via getBottomLayer] getName]
             }
             lappend copies [list via $via {*}[$shape getViaXY]]
-            set low [expr {$bottom eq "Metal1"}]
+            set low [expr {[[$via getBottomLayer] getName] eq "Metal1"}]
         } else {
             set layer [$shape getTechLayer]
             lappend copies [list box $layer $x0 $y0 $x1 $y1]
             set low [expr {[$layer getName] eq "Metal1"}]
         }
-        if {$low && [crosses_new_cell $x0 $y0 $x1 $y1]} {
+        if {$low && [clear_overlaps $x0 $y0 $x1 $y1 $cell_boxes $cell_tile {}]} {
             set crossing 1
             break
         }
@@ -367,31 +322,21 @@ foreach inst $added {
         set patch_area [expr {$patch_area + $area}]
     }
     set where ok
-    foreach keepout $keepouts {
-        lassign $keepout x0 y0 x1 y1
-        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-            set where keepout
-            incr on_keepout
-            break
-        }
+    if {[clear_overlaps {*}[spare_box $box] {} $cell_tile $keepouts]} {
+        set where keepout
+        incr on_keepout
     }
     puts $out [format "cell %s %s %.2f %.2f %s" [$inst getName] [$master getName] \
         [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $where]
 }
 foreach {cluster where} $spare_sites {
-    set x0 1e12
-    set y0 1e12
-    set x1 -1e12
-    set y1 -1e12
-    foreach inst [$block getInsts] {
+    set boxes {}
+    foreach inst $added {
         if {[string match spare_${cluster}_* [$inst getName]]} {
-            set box [$inst getBBox]
-            set x0 [expr {min($x0, [$box xMin])}]
-            set y0 [expr {min($y0, [$box yMin])}]
-            set x1 [expr {max($x1, [$box xMax])}]
-            set y1 [expr {max($y1, [$box yMax])}]
+            lappend boxes [spare_box [$inst getBBox]]
         }
     }
+    lassign [box_union $boxes] x0 y0 x1 y1
     puts $out [format "cluster %s %.1f %.1f %.1f %.1f %s" $cluster [expr {$x0 / double($dbu)}] \
         [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] $where]
 }

@@ -206,6 +206,31 @@ proc spare_box {box} {
     return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# Bounding box of a list of boxes
+proc box_union {boxes} {
+    lassign [lindex $boxes 0] x0 y0 x1 y1
+    foreach box $boxes {
+        lassign $box a0 b0 a1 b1
+        set x0 [expr {min($x0, $a0)}]
+        set y0 [expr {min($y0, $b0)}]
+        set x1 [expr {max($x1, $a1)}]
+        set y1 [expr {max($y1, $b1)}]
+    }
+    return [list $x0 $y0 $x1 $y1]
+}
+
+# Whether a box touches any region, edges included
+proc box_near {box regions} {
+    lassign $box x0 y0 x1 y1
+    foreach region $regions {
+        lassign $region a0 b0 a1 b1
+        if {$x1 >= $a0 && $x0 <= $a1 && $y1 >= $b0 && $y0 <= $b1} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc spare_tile_add {mapName core tile columns lines x0 y0 x1 y1 sign} {
     upvar $mapName map
     set first_column [expr {max(0, int(($x0 - [$core xMin]) / $tile))}]
