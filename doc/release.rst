@@ -17,7 +17,9 @@ ran end to end from an empty build folder (runs SO19, SO20 and F3) and ``make
 handoff`` built the views (manifest PASS, 30 views). It is the layout of
 release 1.0 (L13) with a functional ECO on the routed top and spare cells in
 both levels, made by the patch stage (``flow/patch/``); the rebuilt base
-equals L13 byte for byte.
+equals L13 byte for byte. Commit ``16a7e67`` later shares the patch stage's
+box tests between its scripts; run again on build b14, the stage gave the
+same patched DEFs, netlists and GDS of both levels byte for byte.
 
 ============  ========================================================
 Level         Whole run of ``make signoff``
