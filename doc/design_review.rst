@@ -389,16 +389,24 @@ sign-off command gives them.
        cycle gives the same step one edge later. The specification stated
        neither the edge at which a beat is counted nor that of the access,
        so a bench on the ports could not tell the two apart.
-     - minor
-     - The specification now gives the edge at which DISCARDED counts a
-       dropped beat (the second ``core_clk`` edge after the beat transfers).
-       The same-cycle rows of all four counters are proved on the register
-       block by ``make prove-counters``. The edges at which BURSTS_OUT and
-       CRC_FAILURES count are not specified, and a port bench cannot place
-       their events on a chosen cycle.
+     - minor, closed
+     - The specification first gave the edge at which DISCARDED counts a
+       dropped beat (the second ``core_clk`` edge after the beat transfers),
+       and the same-cycle rows of all four counters are proved on the
+       register block by ``make prove-counters``. The edges at which
+       BURSTS_OUT and CRC_FAILURES count were left open, and a port bench
+       could not place their events on a chosen cycle. The finding is
+       closed by *Thuban-TDEC interface*, section Top registers, which now
+       gives the counting edge of all four counters. BURSTS_OUT and
+       CRC_FAILURES count at the fourth edge after the status word
+       transfers at the engine's result port. At the top's ports that is
+       at least two edges before the status beat transfers, and exactly two
+       while ``pay_tready`` has stayed at 1 since the last core reset.
      - ``tb/tdec_top_tb.sv +test=counter_clear`` (DR-35: the beat swept
        across a clearing write of DISCARDED steps once from 0 to 1) and
-       ``make prove-counters``.
+       ``make prove-counters``. No bench run sweeps a clearing access
+       across the counting edge of BURSTS_OUT or CRC_FAILURES, so their
+       edges are not covered by a test.
    * - DR-34
      - ``scan_en`` and ``test_mode`` held at 0 in functional mode. The
        register block has neither input. With ``test_mode`` at 0 the reset
@@ -457,8 +465,20 @@ transfers. The access of the write falls somewhere in the 3 or 4
 ``ring_clk`` cycles that the executing node adds to a frame. A bench that
 moves the beat one edge at a time reads 0, 0, 1, 1. A design that drops the
 event of the write's cycle reads 0, 0, 0, 1, which is the same picture one
-edge later. The specification gives neither latency, so the ports alone
-cannot separate the two.
+edge later. The specification gave neither latency, so the ports alone
+could not separate the two.
+
+The specification now gives the counting edge of every counter in
+*Thuban-TDEC interface*, section Top registers, which closes the finding.
+The edges are those of the top's RTL. BURSTS_IN and DISCARDED are marked
+from the port registers in the cycle after the transfer and count at the
+second edge. A status word is taken by the merge's input register at the
+edge at which it transfers at the engine port, and by the select and check
+registers at the next two edges. The check stage marks the burst, with the
+CRC result, in the event flip-flops at the third edge, and BURSTS_OUT and
+CRC_FAILURES count at the fourth. The access edge of a ring frame is still
+given only to within the 3 or 4 ``ring_clk`` cycles of the executing node,
+so the same-cycle rows rest on ``make prove-counters``, as for DISCARDED.
 
 **DR-35.** The counter table can only be reached at the maximum by
 presetting a counter. The runs as first written forced ``dut.u_regs.crc_failures``

@@ -712,7 +712,10 @@ is lost when a ring reset meets it, when it starts within 4 cycles of the end
 of a ring reset, or when it breaks the frame rules above. A write whose frame
 was lost may or may not have taken effect, so send it again. Register writes
 are safe to repeat, except that a repeated write to a counter clears the
-events counted in between.
+events counted in between. The same holds for a clearing read (a read of
+CRC_FAILURES or DISCARDED while the top's CONTROL[2] is 1), which also loses
+the count that it took, as given in `Top registers`_. Other reads are safe to
+repeat.
 
 An addressed node waits for its core logic. If ``core_clk`` stops while a
 node waits, the node holds the frame until ``core_clk`` runs again, and drops
@@ -751,16 +754,15 @@ Top registers
      - RO
      - Top identifier: [31:16] 0x7DEC, the product code of Thuban-TDEC;
        [15:8] 0x01, the top; [7:0] the revision of the top's logic, 0x00 in
-       release 1.0 and 0x01 from release 1.1, whose top counts errors up to
-       a limit (CRC_FAILURES and DISCARDED).
-     - 0x7DEC0101
+       release 1.0, 0x01 in release 1.1, whose top counts errors up to a
+       limit (CRC_FAILURES and DISCARDED), and 0x02 from release 1.2, whose
+       top can also clear those two counts on a read (CONTROL[2]).
+     - 0x7DEC0102
    * - 0x01
      - CONTROL
      - RW
-     - [0] input hold. At 1 the top opens no new burst, so ``desc_ready``
-       stays 0, and so does ``sym_ready`` while no burst is open. An open
-       burst is taken to its end. [1] dispatch hold. At 1 the top starts no
-       new dispatch. A burst being dispatched is sent whole.
+     - [0] input hold, [1] dispatch hold, [2] clear on read. The table
+       below gives the fields.
      - 0x00000000
    * - 0x02
      - STATUS
@@ -783,14 +785,15 @@ Top registers
      - CRC_FAILURES
      - RW
      - Bursts whose status beat has CRC pass at 0. Stops at 0xFFFFFFFF. A
-       write clears it.
+       write clears it, and so does a read while CONTROL[2] is 1.
      - 0x00000000
    * - 0x07
      - DISCARDED
      - RW
      - Symbol beats dropped: beats outside a burst, beats after the 1,024th of
        a burst, and all beats of a burst whose entry has N = 0. Stops at
-       0xFFFFFFFF. A write clears it.
+       0xFFFFFFFF. A write clears it, and so does a read while CONTROL[2]
+       is 1.
      - 0x00000000
    * - 0x08
      - WAVE_SEL
@@ -824,45 +827,177 @@ Top registers
      - High half of entry WAVE_SEL as the table holds it.
      - 0x00000000
 
-The four counters are 32 bits. BURSTS_IN and BURSTS_OUT wrap from
-0xFFFFFFFF to 0, so that a rate is the difference of two reads taken modulo
-2^32. CRC_FAILURES and DISCARDED are error counts and stop at 0xFFFFFFFF: an
-event at 0xFFFFFFFF leaves the count at 0xFFFFFFFF, so a count that has run
-full never reads as a small one. Each counts at most one event a cycle, since
-the input stage drops at most one symbol beat a cycle and the merge takes at
-most one status beat a cycle. A write of any value clears a counter, and the
-event of the write's cycle is then kept:
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 9 8 59
+
+   * - Bits
+     - CONTROL field
+     - Access
+     - Reset
+     - Meaning
+   * - [0]
+     - input hold
+     - RW
+     - 0
+     - At 1 the top opens no new burst, so ``desc_ready`` stays 0, and so
+       does ``sym_ready`` while no burst is open. An open burst is taken to
+       its end.
+   * - [1]
+     - dispatch hold
+     - RW
+     - 0
+     - At 1 the top starts no new dispatch. A burst being dispatched is sent
+       whole.
+   * - [2]
+     - clear on read
+     - RW
+     - 0
+     - At 1 a read of CRC_FAILURES or DISCARDED returns the count and clears
+       the counter in the same access. At 0 a read clears no counter. A read
+       never clears BURSTS_IN or BURSTS_OUT. The bit was added in release
+       1.2, and earlier releases read it as 0 and ignore writes to it.
+
+A core reset clears all three bits, and a ring reset leaves them as they are.
+A write of CONTROL sets all three bits, so give the holds their wanted values
+in the same write that sets or clears bit 2.
+
+The four counters are 32 bits. BURSTS_IN and BURSTS_OUT wrap from 0xFFFFFFFF
+to 0, so that a rate is the difference of two reads taken modulo 2^32.
+CRC_FAILURES and DISCARDED are error counts and stop at 0xFFFFFFFF. An event
+at 0xFFFFFFFF leaves the count at 0xFFFFFFFF, so a count that has run full
+never reads as a small one. Each counts at most one event a cycle, since the
+input stage drops at most one symbol beat a cycle and the merge takes at most
+one status beat a cycle.
+
+A write of any value clears a counter. While CONTROL[2] is 1, a read of
+CRC_FAILURES or DISCARDED clears it as well. Such a read is called a clearing
+read below, and any other read of a counter a plain read. A read returns the
+value that the counter holds before the event of the access cycle, and a
+clearing access keeps the event of its own cycle, so the counter then reads 1.
+With CONTROL[2] at 1 the values that successive reads of an error count return
+therefore add up to its events, until the counter stops at 0xFFFFFFFF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 17 9 22 30 22
 
-   * - In one cycle
+   * - Access in the cycle
+     - Event
      - Value before
      - Value after
-   * - An event, no write
+     - Read returns
+   * - none
+     - yes
      - n below 0xFFFFFFFF
      - n + 1
-   * - An event, no write
+     - no read
+   * - none
+     - yes
      - 0xFFFFFFFF
      - 0xFFFFFFFF for CRC_FAILURES and DISCARDED, 0 for BURSTS_IN and
        BURSTS_OUT
-   * - A write, no event
+     - no read
+   * - none
+     - no
+     - n
+     - n
+     - no read
+   * - write
+     - no
      - any, 0xFFFFFFFF included
      - 0
-   * - A write and an event
+     - no read
+   * - write
+     - yes
      - any, 0xFFFFFFFF included
      - 1
-   * - Neither
+     - no read
+   * - plain read
+     - no
+     - n, 0xFFFFFFFF included
      - n
      - n
+   * - plain read
+     - yes
+     - n below 0xFFFFFFFF
+     - n + 1
+     - n
+   * - plain read
+     - yes
+     - 0xFFFFFFFF
+     - 0xFFFFFFFF for CRC_FAILURES and DISCARDED, 0 for BURSTS_IN and
+       BURSTS_OUT
+     - 0xFFFFFFFF
+   * - clearing read
+     - no
+     - n below 0xFFFFFFFF
+     - 0
+     - n
+   * - clearing read
+     - no
+     - 0xFFFFFFFF
+     - 0
+     - 0xFFFFFFFF
+   * - clearing read
+     - yes
+     - n below 0xFFFFFFFF
+     - 1
+     - n
+   * - clearing read
+     - yes
+     - 0xFFFFFFFF
+     - 1
+     - 0xFFFFFFFF
 
 A core reset clears all four counters, and a ring reset leaves them as they are.
-A read returns the value before the cycle's event, and the access does not
-change the count, also while a counter stands at 0xFFFFFFFF. DISCARDED counts
-a dropped beat at the second ``core_clk`` edge after the edge at which the beat
-transfers, so a clearing write whose access takes effect at that edge keeps
-the beat.
+
+Each counter counts an event at a fixed ``core_clk`` edge after the port
+transfer that causes it, as the next table gives. An event counted at the edge
+that ends a clearing access is kept, as in the table above. An event counted
+at an earlier edge is part of the value that the access returns or clears.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Counter
+     - Event
+     - Counted at
+   * - BURSTS_IN
+     - A descriptor transfers whose entry has N other than 0.
+     - The second edge after the edge at which the descriptor transfers.
+   * - DISCARDED
+     - A symbol beat transfers and is dropped.
+     - The second edge after the edge at which the beat transfers.
+   * - BURSTS_OUT
+     - The merge takes the status word of a burst from an engine.
+     - The fourth edge after the edge at which the status word transfers at
+       the engine's result port (``res_valid`` at 1, and ``res_ready`` at 1
+       two cycles earlier).
+   * - CRC_FAILURES
+     - The merge takes the status word of a burst whose CRC check fails
+       (CRC pass at 0 in its status beat).
+     - The same edge as BURSTS_OUT for that burst.
+
+The merge buffer lies between these edges and the payload output. At the
+top's ports BURSTS_OUT and CRC_FAILURES therefore count a burst at least two
+edges before the edge at which its status beat transfers on the payload
+output, and exactly two edges before it while ``pay_tready`` has stayed at 1
+since the last core reset.
+
+A read that the node refuses (response 0x02) makes no access, so it clears
+nothing, and its data bytes return as you sent them. The node refuses only
+around a core reset, which clears the counters itself. Read the counter again
+to get the events since that reset.
+
+A clearing read whose frame is lost (see `Latency and time-out`_) may or may
+not have made its access. If it did, the count that it took is lost with the
+frame, and the next read returns only the events since that access, starting
+from 0, or from 1 where an event fell in the access cycle. If it did not, the
+next read returns the whole count. The two cases cannot be told apart on the
+ring, so a clearing read is not safe to repeat. After a lost clearing read,
+read the counter again and treat the total for that interval as a lower bound.
 
 Waveform table
 ~~~~~~~~~~~~~~
@@ -938,7 +1073,7 @@ The four engines have the same registers.
      - RO
      - Engine identifier: [31:16] 0x7DEC, the product code; [15:8] 0x0E, an
        engine; [7:0] the revision of the engine's logic, 0x00 in releases 1.0
-       and 1.1.
+       to 1.2.
      - 0x7DEC0E00
    * - 0x01
      - CONTROL
@@ -1120,13 +1255,15 @@ memory or one channel.
        until a core reset.
    * - Symbol beats while no burst is open
      - Accepted, dropped and counted in DISCARDED.
-   * - A write that clears a counter in the cycle in which the counter
-       counts an event
+   * - A write, or a read of CRC_FAILURES or DISCARDED with CONTROL[2] at
+       1, that clears a counter in the cycle in which the counter counts an
+       event
      - The event is kept, and the counter reads 1, also where the counter
-       stood at 0xFFFFFFFF.
+       stood at 0xFFFFFFFF. The read returns the value before the event.
    * - An event while CRC_FAILURES or DISCARDED stands at 0xFFFFFFFF
-     - The counter stays at 0xFFFFFFFF until a write or a core reset clears
-       it. BURSTS_IN and BURSTS_OUT wrap to 0.
+     - The counter stays at 0xFFFFFFFF until a write, a read with
+       CONTROL[2] at 1 or a core reset clears it. BURSTS_IN and BURSTS_OUT
+       wrap to 0.
    * - A write to a read-only register, such as an engine counter
      - Answered 0x01, with no effect.
    * - A write of an engine's CONTROL.hold while the top starts a burst to
