@@ -487,7 +487,7 @@ def placement(record):
     return f"{status} ( {x} {y} ) {orientation}"
 
 
-def compare(base, eco, allowed):
+def compare(base, eco, allowed, metal_only=False):
     """Changes from base to eco, as name lists by category, and the failures."""
     found = {key: [] for key in (
         "logic_cells_added", "logic_cells_removed", "logic_cells_removed_allowed", "logic_cells_resized",
@@ -604,6 +604,15 @@ def compare(base, eco, allowed):
               ("pins_added", "pin added", "pins added"),
               ("pins_removed", "pin removed", "pins removed"),
               ("pins_changed", "pin changed", "pins changed"))
+    # A metal-only change also keeps every cell, fill included, and its master
+    if metal_only:
+        causes += (("logic_cells_added", "cell added in a metal-only change", "cells added in a metal-only change"),
+                   ("logic_cells_resized", "base cell resized", "base cells resized"),
+                   ("logic_cells_removed_allowed", "base cell removed", "base cells removed"),
+                   ("fill_cells_added", "fill cell added", "fill cells added"),
+                   ("fill_cells_removed", "fill cell removed", "fill cells removed"),
+                   ("fill_cells_resized", "fill cell resized", "fill cells resized"),
+                   ("fill_cells_moved", "fill cell moved", "fill cells moved"))
     for key, singular, plural in causes:
         if found[key]:
             failures.append((key, singular if len(found[key]) == 1 else plural))
@@ -625,6 +634,8 @@ def main():
     parser.add_argument("eco", help="routed DEF after the ECO")
     parser.add_argument("--allow-removed", action="append", default=[], metavar="GLOB",
                         help="base logic cells that the ECO may remove")
+    parser.add_argument("--metal-only", action="store_true",
+                        help="fail on any cell added, removed, resized or moved, fill included")
     parser.add_argument("--limit", type=int, default=20, help="names listed in each category (20)")
     parser.add_argument("--all", action="store_true", help="list every name")
     parser.add_argument("--json", metavar="OUT", help="counts and name lists as JSON")
@@ -654,7 +665,7 @@ def main():
               f"with {eco.design} at {eco.units}")
         sys.exit(1)
 
-    found, details, failures = compare(base, eco, arguments.allow_removed)
+    found, details, failures = compare(base, eco, arguments.allow_removed, arguments.metal_only)
 
     # Report each category
     labels = (("logic_cells_added", "logic cells added"), ("logic_cells_removed", "logic cells removed"),

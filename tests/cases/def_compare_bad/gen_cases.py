@@ -158,6 +158,25 @@ GOOD = [
 """),
 ]
 
+# Changes of a metal-only ECO: u_core._14_ takes n_12 instead of n_13, and both nets are routed again
+METAL = [
+    ("""    - n_12 ( u_core._12_ Y ) ( u_core._13_ A ) + USE SIGNAL
+      + ROUTED Metal2 ( 13200 4620 ) ( * 6300 )""", """    - n_12 ( u_core._12_ Y ) ( u_core._13_ A ) ( u_core._14_ A ) + USE SIGNAL
+      + ROUTED Metal2 ( 13200 4620 ) ( * 6300 )
+      NEW Metal2 ( 5280 6300 ) ( * 8400 )
+      NEW Metal2 ( 5280 6300 ) Via2_VH
+      NEW Metal1 ( 5280 8400 ) Via1_YY"""),
+    ("""    - n_13 ( u_core._13_ Y ) ( u_core._14_ A ) + USE SIGNAL
+      + ROUTED Metal1 ( 3840 8400 ) ( 5280 * ) ;""", """    - n_13 ( u_core._13_ Y ) + USE SIGNAL ;"""),
+]
+
+# Each bad metal-only case is the metal-only ECO with one more change
+METAL_CASES = {
+    "metal_resized.def": [("    - u_core._13_ sg13g2_inv_1 + PLACED", "    - u_core._13_ sg13g2_inv_2 + PLACED")],
+    "metal_fill_moved.def": [("    - FILLER_2_20 sg13g2_fill_8 + SOURCE DIST + PLACED ( 12480 11340 ) N ;",
+                              "    - FILLER_2_20 sg13g2_fill_8 + SOURCE DIST + PLACED ( 12960 11340 ) N ;")],
+}
+
 # Each bad case is the good ECO with one more change
 CASES = {
     "moved.def": [("    - u_core._13_ sg13g2_inv_1 + PLACED ( 2880 7560 ) FS ;",
@@ -207,6 +226,10 @@ def main():
     write(folder, "good.def", good)
     for name, changes in CASES.items():
         write(folder, name, edit(good, changes, name))
+    metal = edit(BASE, METAL, "metal.def")
+    write(folder, "metal.def", metal)
+    for name, changes in METAL_CASES.items():
+        write(folder, name, edit(metal, changes, name))
 
     # Drop the special nets, and cut the good ECO inside its nets as an interrupted write leaves it
     write(folder, "no_specialnets.def", good[:good.index("SPECIALNETS 2 ;")] + good[good.index("NETS 7 ;"):])

@@ -62,6 +62,12 @@ else
     failed=$((failed + 1))
 fi
 
+# Check that a metal-only ECO passes as one, and that cells added, resized or moved, fill included, fail it
+expect metal pass "reconnected 2" $base $here/metal.def --metal-only
+expect metal_added fail "FAIL 1 cell added in a metal-only change: u_eco.dout_buf" $base $here/good.def --metal-only
+expect metal_resized fail "FAIL 1 base cell resized: u_core._13_" $base $here/metal_resized.def --metal-only
+expect metal_fill_moved fail "FAIL 1 fill cell moved: FILLER_2_20" $base $here/metal_fill_moved.def --metal-only
+
 # Check each bad input
 expect moved fail "FAIL 1 base cell moved: u_core._13_" $base $here/moved.def
 expect removed fail "FAIL 1 base cell removed: u_core.data_q" $base $here/removed.def
