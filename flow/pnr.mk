@@ -15,12 +15,17 @@ PICTURE_RUN ?= QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit
 PNR_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PNR_ROUTE_CHECK := flow/check/route_check.tcl
 
-# The patched set is the one that goes to integration, so CI and sign-off build it
-PNR_CI_TARGETS = pnr-patch
-PNR_SIGNOFF_TARGETS_tdec_engine = pnr-tdec_engine-patch
-PNR_SIGNOFF_TARGETS_tdec_top = pnr-tdec_top-patch
+# Each release's final sets, from the timing ECO of release 1.0 to the metal-only respin of release 1.2.
+# The latest one goes to integration, so CI builds it.
+PNR_CI_TARGETS = pnr-respin
+PNR_SIGNOFF_TARGETS_tdec_engine_release_1_0 = pnr-tdec_engine-eco
+PNR_SIGNOFF_TARGETS_tdec_top_release_1_0 = pnr-tdec_top-eco
+PNR_SIGNOFF_TARGETS_tdec_engine_release_1_1 = pnr-tdec_engine-patch
+PNR_SIGNOFF_TARGETS_tdec_top_release_1_1 = pnr-tdec_top-patch
+PNR_SIGNOFF_TARGETS_tdec_engine_release_1_2 = pnr-tdec_engine-patch
+PNR_SIGNOFF_TARGETS_tdec_top_release_1_2 = pnr-tdec_top-respin
 FINAL_NETLIST_tdec_engine = $(BUILD)/tdec_engine/patch/tdec_engine.v
-FINAL_NETLIST_tdec_top = $(BUILD)/tdec_top/patch/tdec_top.v
+FINAL_NETLIST_tdec_top = $(BUILD)/tdec_top/respin/tdec_top.v
 
 # Inputs of each level
 PNR_NETLIST_tdec_engine ?= $(BUILD)/tdec_engine/synth/tdec_engine.v
@@ -57,10 +62,14 @@ endef
 # Scripts of a stage: the common ones and the level's own settings, never the other level's
 pnr_own_tdec_engine := flow/floorplan/engine_plan.tcl
 pnr_own_tdec_top := flow/floorplan/top_plan.tcl flow/cts/engine_clocks.tcl flow/grt/engine_diodes.tcl \
-    flow/eco/engine_ports.tcl flow/patch/release_1_1.tcl
+    flow/eco/engine_ports.tcl
 pnr_other = $(filter-out $(1),$(PNR_LEVELS))
 pnr_scripts = $(filter-out $(foreach other,$(call pnr_other,$(2)),flow/$(1)/$(other).tcl $(pnr_own_$(other))), \
-    $(wildcard flow/common/*.tcl flow/$(1)/*.tcl flow/$(1)/*.py $(PNR_HOOKS)/*.tcl))
+    $(wildcard flow/common/*.tcl flow/$(1)/*.tcl flow/$(1)/*.py $(PNR_HOOKS)/*.tcl)) $(pnr_extra_$(1)_$(2))
+
+# Each release's layout script belongs to the stage that applies it
+pnr_extra_patch_tdec_top := eco/release_1_1/layout.tcl
+pnr_extra_respin_tdec_top := eco/release_1_2/layout.tcl flow/patch/clear_sites.tcl flow/patch/held_routing.tcl
 
 # Each stage runs again when the content of its inputs changes, not their dates: a stamp holds the hashes
 # of the stage's scripts, of the files it reads from outside the flow, and of the stamp of the stage before,
@@ -188,15 +197,48 @@ $(ENGINE_PATCH_ABSTRACT)/tdec_engine.lef: $(ENGINE_PATCH_ABSTRACT)/tdec_engine_s
 ENGINE_PATCH_VIEWS := $(ENGINE_PATCH_ABSTRACT)/tdec_engine.lef $(foreach corner,slow fast typ,$(ENGINE_PATCH_ABSTRACT)/tdec_engine_$(corner).lib)
 pnr-tdec_engine-patch: $(ENGINE_PATCH_VIEWS)
 
+# Metal-only respin of the top on the routed patch set, with its own final set in $(BUILD)/tdec_top/respin/
+$(eval $(call pnr_stamp,tdec_top,respin,$(BUILD)/tdec_top/stamps/patch.sha256))
+
+$(BUILD)/tdec_top/respin.odb: $(BUILD)/tdec_top/patch.odb $(BUILD)/tdec_top/stamps/respin.sha256
+	$(call pnr_stage,tdec_top,respin)
+
+# No cell is added, removed, resized or moved, fill included, and every base layer of the stream stays
+$(BUILD)/tdec_top/respin.checked: $(BUILD)/tdec_top/respin.odb $(PNR_ROUTE_CHECK) signoff/pending scripts/def_compare.py \
+    scripts/gds_compare.py
+	@rm -f $@
+	@tclsh $(PNR_ROUTE_CHECK) tdec_top $(BUILD)/tdec_top/reports respin signoff/pending
+	@$(PNR_PYTHON) scripts/def_compare.py --metal-only $(BUILD)/tdec_top/patch/tdec_top.def \
+	    $(BUILD)/tdec_top/respin/tdec_top.def --json $(BUILD)/tdec_top/reports/respin_compare.json \
+	    > $(BUILD)/tdec_top/reports/respin_compare.log 2>&1 || \
+	    { grep -v '^    ' $(BUILD)/tdec_top/reports/respin_compare.log; exit 1; }
+	@grep -v '^    ' $(BUILD)/tdec_top/reports/respin_compare.log | tail -n 1
+	@$(PNR_PYTHON) scripts/gds_compare.py $(BUILD)/tdec_top/patch/tdec_top.gds $(BUILD)/tdec_top/respin/tdec_top.gds \
+	    --top tdec_top --json $(BUILD)/tdec_top/reports/respin_gds_compare.json \
+	    > $(BUILD)/tdec_top/reports/respin_gds_compare.log 2>&1 || \
+	    { tail -n 30 $(BUILD)/tdec_top/reports/respin_gds_compare.log; exit 1; }
+	@tail -n 1 $(BUILD)/tdec_top/reports/respin_gds_compare.log
+	@touch $@
+
+$(BUILD)/tdec_top/respin.def: $(BUILD)/tdec_top/respin.odb
+
+pnr-tdec_top-respin: $(BUILD)/tdec_top/respin.checked
+
+pnr-check-tdec_top-respin: $(BUILD)/tdec_top/respin.checked
+	@LEVEL=tdec_top DEF=$(BUILD)/tdec_top/respin/tdec_top.def ENGINE_ABSTRACT=$(ENGINE_ABSTRACT) $(PNR_RUN) scripts/check_floorplan.tcl
+
+.PHONY: pnr-tdec_top-respin pnr-check-tdec_top-respin
+
 # Whole levels
 pnr-engine: pnr-tdec_engine-finish
 pnr-top: pnr-tdec_top-finish
 pnr: pnr-engine pnr-top
 pnr-eco: pnr-tdec_engine-eco pnr-tdec_top-eco
 pnr-patch: pnr-tdec_engine-patch pnr-tdec_top-patch
+pnr-respin: pnr-tdec_engine-patch pnr-tdec_top-respin
 pnr-placed: pnr-tdec_engine-place pnr-tdec_top-place
 pnr-pictures: $(foreach level,$(PNR_LEVELS),pnr-picture-$(level))
-pnr-check: $(foreach level,$(PNR_LEVELS),pnr-check-$(level) pnr-check-$(level)-patch)
+pnr-check: $(foreach level,$(PNR_LEVELS),pnr-check-$(level) pnr-check-$(level)-patch) pnr-check-tdec_top-respin
 
 # The check must fail on a known-bad floorplan, on exactly the listed items
 PNR_BAD_CASE := tests/cases/floorplan_bad
@@ -217,4 +259,4 @@ pnr-route-check-test:
 
 pnr-check-test: pnr-route-check-test
 
-.PHONY: pnr-engine pnr-top pnr pnr-eco pnr-patch pnr-placed pnr-pictures pnr-check pnr-check-test pnr-route-check-test
+.PHONY: pnr-engine pnr-top pnr pnr-eco pnr-patch pnr-respin pnr-placed pnr-pictures pnr-check pnr-check-test pnr-route-check-test

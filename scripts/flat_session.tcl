@@ -29,9 +29,10 @@ proc require_file {path} {
 
 # Take a level's SPEF for this corner where the layout wrote one, else its only SPEF
 proc level_spef {build level corner} {
-    set path $build/$level/$::level_set/${level}_$corner.spef
+    set level_set [dict get $::level_sets $level]
+    set path $build/$level/$level_set/${level}_$corner.spef
     if {![file exists $path]} {
-        set path $build/$level/$::level_set/$level.spef
+        set path $build/$level/$level_set/$level.spef
     }
     return $path
 }
@@ -40,9 +41,10 @@ proc level_spef {build level corner} {
 set build [setting BUILD build]
 set corner [setting CORNER slow]
 set level_set [setting SET eco]
+set level_sets [dict create tdec_engine [setting ENGINE_SET $level_set] tdec_top [setting TOP_SET $level_set]]
 set engines {u_engine0 u_engine1 u_engine2 u_engine3}
-set top_netlist [setting TOP_NETLIST $build/tdec_top/$level_set/tdec_top.v]
-set engine_netlist [setting ENGINE_NETLIST $build/tdec_engine/$level_set/tdec_engine.v]
+set top_netlist [setting TOP_NETLIST $build/tdec_top/[dict get $level_sets tdec_top]/tdec_top.v]
+set engine_netlist [setting ENGINE_NETLIST $build/tdec_engine/[dict get $level_sets tdec_engine]/tdec_engine.v]
 set top_spef [setting TOP_SPEF [level_spef $build tdec_top $corner]]
 set engine_spef [setting ENGINE_SPEF [level_spef $build tdec_engine $corner]]
 set mode [setting MODE func]

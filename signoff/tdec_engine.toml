@@ -4,20 +4,11 @@ design = "designs/tdec_engine.json"
 
 [vars]
 build = "build"
-set = "patch"
 
 [files]
 synth = "$build/tdec_engine/synth/tdec_engine.v"
-def = "$build/tdec_engine/$set/tdec_engine.def"
-gds = "$build/tdec_engine/$set/tdec_engine.gds"
-
-# The patch adds spare cells alone: the logic, ports, pins, outline and clock tree stay, and no base
-# cell moves.
-[frozen]
-start = "$build/tdec_engine/eco/tdec_engine.def"
-keep = ["ports", "logic", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_*_dff*"]
-reason = "the spare flip-flops are new cells whose clock pins are tied low; they join no clock tree"
+def = "$build/tdec_engine/eco/tdec_engine.def"
+gds = "$build/tdec_engine/eco/tdec_engine.gds"
 
 # The layout reads the kit's own LEFs, not the flow platform's copies
 [platform]

@@ -4,23 +4,11 @@ design = "designs/tdec_top.json"
 
 [vars]
 build = "build"
-set = "patch"
-engine_set = "patch"
 
-# The layout is release 1.0's routed top (L13) with the functional patch of release 1.1, so the final
-# netlist is compared with a synthesis of the changed RTL.
 [files]
-synth = "$build/tdec_top/resynth/tdec_top.v"
-def = "$build/tdec_top/$set/tdec_top.def"
-gds = "$build/tdec_top/$set/tdec_top.gds"
-
-# The patch may add cells and wires only: no base cell moves, and ports, pins, outline and clock
-# tree stay.
-[frozen]
-start = "$build/tdec_top/eco/tdec_top.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_*_dff*"]
-reason = "the spare flip-flops are new cells whose clock pins are tied low; they join no clock tree"
+synth = "$build/tdec_top/synth/tdec_top.v"
+def = "$build/tdec_top/eco/tdec_top.def"
+gds = "$build/tdec_top/eco/tdec_top.gds"
 
 # The layout reads the kit's own LEFs, not the flow platform's copies
 [platform]
@@ -55,9 +43,9 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # hash of the gds named here.
 [[macro]]
 name = "tdec_engine"
-lef = "$build/tdec_engine/abstract_$engine_set/tdec_engine.lef"
-gds = "$build/tdec_engine/$engine_set/tdec_engine.gds"
-lib = { slow = "$build/tdec_engine/abstract_$engine_set/tdec_engine_slow.lib", typical = "$build/tdec_engine/abstract_$engine_set/tdec_engine_typ.lib", fast = "$build/tdec_engine/abstract_$engine_set/tdec_engine_fast.lib" }
+lef = "$build/tdec_engine/abstract/tdec_engine.lef"
+gds = "$build/tdec_engine/eco/tdec_engine.gds"
+lib = { slow = "$build/tdec_engine/abstract/tdec_engine_slow.lib", typical = "$build/tdec_engine/abstract/tdec_engine_typ.lib", fast = "$build/tdec_engine/abstract/tdec_engine_fast.lib" }
 report = "$build/signoff/tdec_engine/report.json"
 
 # Reserved descriptor bits

@@ -4,9 +4,8 @@ set build $::env(BUILD)
 set handoff_dir $::env(HANDOFF_DIR)
 set suffix [expr {$::env(SUPPLIES) eq "yes" ? "_power" : ""}]
 set engines {u_engine0 u_engine1 u_engine2 u_engine3}
-set level_set [expr {[info exists ::env(SET)] ? $::env(SET) : "patch"}]
-set top_netlist $build/tdec_top/$level_set/tdec_top$suffix.v
-set engine_netlist $build/tdec_engine/$level_set/tdec_engine$suffix.v
+set top_netlist $build/tdec_top/$::env(TOP_SET)/tdec_top$suffix.v
+set engine_netlist $build/tdec_engine/$::env(ENGINE_SET)/tdec_engine$suffix.v
 set flat_netlist $handoff_dir/tdec_top_flat$suffix.v
 file mkdir $handoff_dir
 

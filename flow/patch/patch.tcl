@@ -5,6 +5,7 @@ source $flow_dir/common/stage.tcl
 source $flow_dir/grt/$level.tcl
 source $flow_dir/patch/spares.tcl
 source $flow_dir/patch/clear_sites.tcl
+source $flow_dir/patch/held_routing.tcl
 source $flow_dir/patch/$level.tcl
 read_db $level_dir/eco.odb
 set clock_tree_built 1
@@ -169,7 +170,7 @@ check_placement
 # Keep the spares through later repairs
 set_dont_touch [get_cells spare_*]
 
-# Find the nets that the patch touches and the region around them
+# Find the nets that the patch touches
 set touched {}
 foreach inst $added {
     foreach iterm [$inst getITerms] {
@@ -179,115 +180,8 @@ foreach inst $added {
         }
     }
 }
-set margin [expr {round($patch_hold_margin * $dbu)}]
-set regions {}
-dict for {name net} $touched {
-    set boxes [lmap iterm [$net getITerms] { spare_box [[$iterm getInst] getBBox] }]
-    if {[$net getWire] ne "NULL"} {
-        lappend boxes [spare_box [[$net getWire] getBBox]]
-        odb::dbWire_destroy [$net getWire]
-    }
-    lassign [box_union $boxes] x0 y0 x1 y1
-    lappend regions [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-}
 puts "patch: [llength $added] cells added, [dict size $touched] nets to route"
-global_route -end_incremental
-
-# Hold the wires of every other net near the touched ones
-# The router moves neighbouring wires, the clock's included, whatever their wire type. Each such net is
-# made special for the routing, its wires copied as special wires, and its own wire set aside; afterwards
-# the wire goes back unchanged and the copies are removed.
-# A net with Metal1 or Via1 inside a new cell is left free too: held there, it shuts the cell's pins in.
-# The clear spots leave none, unless a cell found no clear spot within reach.
-set cell_tile [expr {round(10.0 * $dbu)}]
-set cell_boxes {}
-foreach inst $added {
-    clear_add_box cell_boxes $cell_tile {*}[spare_box [$inst getBBox]]
-}
-set held {}
-set freed {}
-set shape [odb::dbShape]
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[dict exists $touched [$net getName]]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    if {![box_near [spare_box [$wire getBBox]] $regions]} continue
-    set copies {}
-    set crossing 0
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-        lassign [spare_box [$shape getBox]] x0 y0 x1 y1
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
-            }
-            lappend copies [list via $via {*}[$shape getViaXY]]
-            set low [expr {[[$via getBottomLayer] getName] eq "Metal1"}]
-        } else {
-            set layer [$shape getTechLayer]
-            lappend copies [list box $layer $x0 $y0 $x1 $y1]
-            set low [expr {[$layer getName] eq "Metal1"}]
-        }
-        if {$low && [clear_overlaps $x0 $y0 $x1 $y1 $cell_boxes $cell_tile {}]} {
-            set crossing 1
-            break
-        }
-    }
-    if {$crossing} {
-        lappend freed [$net getName]
-        continue
-    }
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach copy $copies {
-        if {[lindex $copy 0] eq "via"} {
-            lassign $copy kind via x y
-            odb::dbSBox_create $swire $via $x $y NONE
-        } else {
-            lassign $copy kind layer x0 y0 x1 y1
-            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
-        }
-    }
-    $net setSpecial
-    $wire detach
-    lappend held $net $wire
-}
-puts "patch: [expr {[llength $held] / 2}] nets held, [llength $freed] left free where they cross a new cell"
-set out [open $level_dir/reports/patch_freed.txt w]
-puts $out [join $freed \n]
-close $out
-
-# Route the touched nets
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $level_dir/reports/patch_violations.rpt
-
-# Give the held nets their own wires back
-foreach {net wire} $held {
-    $net destroySWires
-    $net clearSpecial
-    $wire attach $net
-}
-check_antennas -report_file $level_dir/reports/patch_antennas.rpt
-
-# Count the signal nets that the router left without wires
-set unrouted {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-        lappend unrouted [$net getName]
-    }
-}
-set out [open $level_dir/reports/patch_routing.rpt w]
-puts $out "unrouted_nets [llength $unrouted]"
-foreach name $unrouted {
-    puts $out "unrouted $name"
-}
-close $out
-puts "patch: [llength $unrouted] signal nets unrouted"
+lassign [route_held_nets patch $touched $added $patch_hold_margin] unrouted freed
 
 # Fill the rows again
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -308,6 +202,7 @@ foreach inst [$block getInsts] {
             [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     }
 }
+set cell_tile [expr {round(10.0 * $dbu)}]
 set out [open $level_dir/reports/patch_cells.rpt w]
 set on_keepout 0
 set spare_area 0.0

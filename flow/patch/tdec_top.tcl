@@ -1,7 +1,7 @@
 # Top patch settings
 
 # Release 1.1: error counters that stop at their maximum, and the new ID
-set patch_scripts [list $flow_dir/patch/release_1_1.tcl]
+set patch_scripts [list [file dirname $flow_dir]/eco/release_1_1/layout.tcl]
 
 # Spares: share of the logic area, clusters beside the registers and the ring node, grid for the rest
 set spare_share 0.01

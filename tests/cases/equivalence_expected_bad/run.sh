@@ -5,19 +5,21 @@ cd "$(dirname "$0")/../../.."
 python=${PYTHON:-python3}
 build=${BUILD:-build}
 work=${WORK:-build/tests/equivalence_expected}
-base=$build/tdec_top/synth/tdec_top.v
-changed=$build/tdec_top/resynth/tdec_top.v
-stages=$build/tdec_top/resynth/stages
-registers='u_regs.crc_failures[* u_regs.discarded[* u_ring_node.answer_data[0]*'
+latest=${LATEST:-release_1_2}
+tree=${SRC:-$build/src}/$latest
+base=$build/tdec_top/patch/tdec_top.v
+changed=$build/tdec_top/synth_$latest/tdec_top.v
+stages=$build/tdec_top/synth_$latest/stages
+registers='u_regs.crc_failures[* u_regs.discarded[* u_regs.clear_on_read* u_ring_node.answer_data[0]* u_ring_node.answer_data[1]* u_ring_node.answer_data[2]*'
 passed=0
 failed=0
 
 # Fail when the inputs are missing, since the step could not be tried
 if [ ! -f "$base" ] || [ ! -f "$changed" ] || [ ! -d "$stages" ]; then
-    echo "equivalence test: WRONG, no base and changed top netlists in $build (make synth-top resynth-top)"
+    echo "equivalence test: WRONG, no base and changed top netlists in $build (make pnr-patch resynth-top)"
     exit 1
 fi
-rtl=$($python -c 'import glob, json; files = json.load(open("designs/tdec_top.json"))["files"]; print(" ".join(sorted(sum((glob.glob(f) for f in files), []))))')
+rtl=$($python scripts/release_tree.py --files "$tree/designs/tdec_top.json") || exit 1
 
 # Run the step expecting a difference and compare its exit and its message with the expected ones
 expect() {
