@@ -642,26 +642,57 @@ its ID (0x7DEC0101). It is built as an ECO on the routed layout of release 1.0 (
 layout, and the same step places spare cells in both levels so that the next fix can be made in
 metal alone.
 
-Base of the patch
-~~~~~~~~~~~~~~~~~
+Releases and their ECOs
+~~~~~~~~~~~~~~~~~~~~~~~
 
-The layout stages are synthesized from the RTL of release 1.0. Only ``rtl/top/tdec_regs.sv``
-changed, so the Makefile swaps it for its release 1.0 copy, ``rtl/release_1_0/tdec_regs.sv``, in
-the top's layout synthesis (``LAYOUT_RTL_tdec_top``). The changed RTL is synthesized on its own
-(``make resynth-top``) as the reference of the patch. With the same inputs the base rebuilds bit
-for bit.
+Release 1.0 is the frozen design. ``rtl/``, ``tb/`` and the layout flow build its database, and
+they stay as they were at the freeze so that the database rebuilds bit for bit. Each later release
+is an ECO on the release before it and lives in a folder of its own under ``eco/``:
 
-=================================  ==================  ==================
-Base file (build b14)              SHA-256, first 16   Same as L13
-=================================  ==================  ==================
-top netlist from synthesis         737cb2db8ffc808b    yes
-engine ECO DEF                     a6075430446256bf    yes
-top ECO DEF                        62c196dbeb5de4ba    yes
-engine views, three corners        as in b13           yes, byte for byte
-=================================  ==================  ==================
+===================  ============================================================================
+File                 Contents
+===================  ============================================================================
+``rtl.patch``        the release's RTL change, a unified diff against the tree of the release before
+``tb.patch``         its testbench and proof change, on ``tb/`` and ``tests/formal/``
+``layout.tcl``       its change of the routed layout, applied by the flow's ECO stage
+===================  ============================================================================
 
-A checkout of commit ``65ef68c`` still builds release 1.0, which holds neither the copy nor the
-patch stage: ``make pnr-eco`` in a clean checkout of it gave the same two ECO DEFs.
+make copies ``rtl/``, ``tb/``, ``tests/formal/`` and ``designs/`` to ``build/src/RELEASE/`` and
+applies the patches of every release up to that one in order (``scripts/release_tree.py``). A patch
+that no longer applies exactly, with no fuzz or offset, stops the build. The release's synthesis
+(``build/tdec_top/synth_RELEASE/``), benches, limit runs, counter proof, equivalence step and
+sign-off read that tree. The generic stages stay in ``flow/``: the patch stage with the spare cells
+(``flow/patch/``) and the metal-only respin (``flow/respin/``).
+
+=========  ==================  ================  ================================================
+Release    Engine set          Top set           Sign-off configurations
+=========  ==================  ================  ================================================
+1.0        ``eco``             ``eco``           ``signoff/tdec_engine.toml``, ``tdec_top.toml``
+1.1        ``patch``           ``patch``         ``signoff/tdec_engine_1_1.toml``,
+                                                 ``tdec_top_1_1.toml``
+1.2        ``patch``           ``respin``        ``signoff/tdec_engine_1_2.toml``,
+                                                 ``tdec_top_1_2.toml``
+=========  ==================  ================  ================================================
+
+Each ECO configuration includes the same locked limits file as the frozen one, and adds a
+``[frozen]`` table against the release before it and its own targets for the cells that the ECO
+adds, removes, resizes and moves. ``make signoff`` signs off the release that ``RELEASE`` names,
+the latest one (``release_1_2``) by default. ``make signoff RELEASE=release_1_1`` and
+``RELEASE=release_1_0`` sign off the earlier ones from the same checkout.
+
+The reorganized repository rebuilds both earlier releases bit for bit (build b14, run P2):
+
+=================================  ==================  ===============================
+File                               SHA-256, first 16   Same as
+=================================  ==================  ===============================
+top netlist from synthesis         737cb2db8ffc808b    L13
+engine ECO DEF (release 1.0)       a6075430446256bf    L13
+top ECO DEF (release 1.0)          62c196dbeb5de4ba    L13
+engine patch DEF (release 1.1)     c0fa278d5424f71c    P1
+top patch DEF (release 1.1)        771ea57b10f8e953    P1
+engine patch GDS (release 1.1)     231c5b5851ca3cfc    P1
+top patch GDS (release 1.1)        0f1b0606be224c98    P1
+=================================  ==================  ===============================
 
 Patch stage
 ~~~~~~~~~~~
@@ -672,7 +703,7 @@ the spare clusters, places every new cell with all base cells locked, routes onl
 cells and writes the netlist, DEF, extraction, constraints and GDS. The engine's views are written
 again from the patched engine (``build/tdec_engine/abstract_patch/``).
 
-The top's patch is written by hand in ``flow/patch/release_1_1.tcl``. Each bit of the two error
+The top's patch is written by hand in ``eco/release_1_1/layout.tcl``. Each bit of the two error
 counters takes an OR of its old next-state logic and a hold term, hold = full AND NOT (write to the
 counter). While a counter is full and not written, its next value is all ones whatever the old logic
 gives, and otherwise the old logic is already right. Bit 0 of the ring node's answer register takes
@@ -723,7 +754,8 @@ worst setup, hold slack (stage)        +0.195, +0.095  +0.370, +0.072
 =====================================  ==============  ==============
 
 The equivalence step proves the patched top equal to the changed RTL, and the base top equal to the
-release 1.0 RTL and unequal to the changed RTL (``make equivalence-top-base``). The sign-off's
+release 1.0 RTL and unequal to the changed RTL (``make equivalence-top-base`` at the time of
+release 1.1; it now takes the latest release). The sign-off's
 register comparison on the base against the changed RTL names exactly the 65 changed registers:
 ``u_regs.crc_failures[31:0]``, ``u_regs.discarded[31:0]`` and ``u_ring_node.answer_data[0]``
 (run P1).
@@ -787,6 +819,99 @@ wells and Cont) stay, and with them every cell and the contacts to its pins. A s
 cutting its tie wire on Metal1 or Metal2 and routing the new net to its Metal1 pin. Signals route on
 Metal2 to Metal5 in an engine and on Metal2 to TopMetal1 at the top, so a fix keeps to those layers
 and leaves the power grid on TopMetal1 and TopMetal2 as it is.
+
+Release 1.2: metal-only respin
+------------------------------
+
+Release 1.2 adds CONTROL[2], which makes a ring read of CRC_FAILURES or DISCARDED clear the counter
+in the same access (*Thuban-TDEC interface*, Top registers), and turns the top's ID to 0x7DEC0102.
+The engine does not change. The change is made on release 1.1's routed top in the metal and via
+layers alone, from release 1.1's spare cells, by ``flow/respin/respin.tcl`` with the release's own
+script ``eco/release_1_2/layout.tcl``. The stage writes ``build/tdec_top/respin.odb`` and the set
+``build/tdec_top/respin/``.
+
+Mapping
+~~~~~~~
+
+The base decodes a write to each error counter from the access strobe ``valid & write`` of the ring
+node's registers. ``scripts/eco_cones.py`` lists, from release 1.1's routed netlist, every net that
+brings ``reg_write`` into the next-state logic of the 64 counter registers and also serves other
+logic. The strobe enters in three forms, so every counter gate that takes one of them is moved to
+``valid & (write | clear_on_read)`` or its inverse. Nothing else in the counters changes: the base
+logic already keeps the event of a clearing write's cycle, and release 1.1's hold at the maximum
+already yields to a clear, because its write decode (``eco11_write_x11``) takes the new strobe too.
+
+=============================================  ==============================  =====================
+Base net or pin                                Carries                         Respin
+=============================================  ==============================  =====================
+``u_ring_node.reg_valid``, ``reg_write``       the access and its direction    inputs of the strobe
+``_13115_/X`` (``_01288_``)                    address 0x01 (CONTROL)          read of CONTROL
+``_23910_/Y`` (``_12083_``)                    write of CONTROL                load of CONTROL[2]
+``u_ring_node.reg_wdata[2]``                   write data bit 2                load of CONTROL[2]
+``_17305_/B``, ``_21486_/B`` (``_00440_``)     ``valid & write`` into the      ``eco12_clear_strobe``
+                                               CRC_FAILURES and DISCARDED
+                                               write decodes
+``_21476_/B``, ``_21538_/A``, ``_21721_/B``    ``!(valid & write)`` into the   ``eco12_clear_strobe_n``
+(``net2029``)                                  same decodes
+``eco11_write_x11/B`` (``reg_write``)          release 1.1's hold decode       ``eco12_clear_strobe``
+``answer_data[2]/D`` (``_06522_``)             read data bit 2                 ``eco12_answer_data2``
+``answer_data[0]/D``, ``[1]/D``                ID revision bits                ``eco11_id_d0`` moved
+                                                                               from bit 0 to bit 1
+=============================================  ==============================  =====================
+
+=====================  ===================  ========  ==========================================
+Spare cell             Cell                 Cluster   Function
+=====================  ===================  ========  ==========================================
+``spare_c08_dff1``     ``sg13g2_dfrbpq_1``  c08       CONTROL[2] (``u_regs.clear_on_read``)
+``spare_c08_mux20``    ``sg13g2_mux2_1``    c08       its load on a write of CONTROL
+``spare_c09_oai210``   ``sg13g2_o21ai_1``   c09       ``!(valid & (write | clear_on_read))``
+``spare_c09_inv1``     ``sg13g2_inv_4``     c09       the clearing strobe
+``spare_c08_nand30``   ``sg13g2_nand3_1``   c08       read of CONTROL[2]
+``spare_c08_nand20``   ``sg13g2_nand2_2``   c08       OR of bit 2 into the answer register
+=====================  ===================  ========  ==========================================
+
+Release 1.1's OR gate on answer bit 0 (``eco11_id_d0``) moves to bit 1, where the same read of
+address 0 sets it: the ID's revision goes from 0x01 to 0x02 with no cell. The inverter ``_18349_``
+that drove ``answer_data[2]`` is left without a load, since a metal-only change cannot remove it.
+The flip-flop takes its clock from the nearest leaf of the core clock tree with room under the
+fanout limit of 8 (``clknet_leaf_305_core_clk``, 7 loads before, 121 um away), and its reset from a
+reset net of ``u_regs`` with room (``net3408``). It is no scan cell, so CONTROL[2] sits on no scan
+chain.
+
+====================================  =======  ===========  ==========
+Net                                   Pins     Before (um)  After (um)
+====================================  =======  ===========  ==========
+``eco12_clear_on_read``               4        new          317.1
+``eco12_clear_on_read_next``          2        new          19.3
+``eco12_clear_strobe_n``              5        new          135.1
+``eco12_clear_strobe``                4        new          187.5
+``eco12_control_read_n``              2        new          5.0
+``eco12_answer_data2``                2        new          46.3
+``u_ring_node.reg_valid``             7        107.4        362.0
+``u_ring_node.reg_write``             6        46.8         127.8
+``u_ring_node.reg_wdata[2]``          7        156.8        226.7
+``_01288_`` (address 0x01)            6        51.6         242.6
+``_12083_`` (write of CONTROL)        4        11.2         208.9
+``clknet_leaf_305_core_clk``          9        80.5         175.2
+``net3408`` (reset)                   7        202.0        218.0
+====================================  =======  ===========  ==========
+
+The other twelve touched nets are the rewired base nets above and the spares' tie nets, each within
+about 40 um of its old length (``build/tdec_top/reports/respin_cells.rpt``). Hold at the fast corner
+needs no delay: the worst path into the new flip-flop (from ``reg_wdata[2]``) has 0.26 ns of hold
+slack, and the stage's worst setup and hold slack stay at +0.370 and +0.072 ns (run P2).
+
+Routing
+~~~~~~~
+
+The stage cuts the used spares' inputs from their ties, connects them and the rewired base pins,
+and routes only the 25 nets whose connections changed. Every other signal net of the top is held as
+special wiring during the routing and given back unchanged: with the patch stage's 30 um reach the
+router still moved four nets outside it, two of them clock nets, after the incremental global route
+gave them new guides. No fill is taken out or put back.
+
+``scripts/def_compare.py --metal-only`` then compares the patch and respin DEFs, and
+``scripts/gds_compare.py`` their streams layer by layer (the ``respin.checked`` rule).
 
 Reference model and test cases
 ------------------------------

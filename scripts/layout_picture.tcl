@@ -209,6 +209,26 @@ foreach inst $eco_cells {
 }
 puts "picture: [llength $eco_cells] ECO cells"
 
+# Mark the spares that a later ECO wired into the logic
+# A spare in use has an input on a net other than its cluster's tie.
+set used_color #ff7f00
+set used_spares 0
+foreach inst $spare_cells {
+    set used 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && ![string match spare_*_low [$net getName]]} {
+            set used 1
+        }
+    }
+    if {!$used} continue
+    set box [$inst getBBox]
+    gui::add_label [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
+        "\u25cf" center $used_color [expr {2 * $label_size}]
+    incr used_spares
+}
+puts "picture: $used_spares spares in use"
+
 # Write the legend beside the die
 set x [expr {[$die xMax] / double($dbu) + 0.06 * $width}]
 set y [expr {[$die yMax] / double($dbu) - 0.02 * $height}]
@@ -222,6 +242,8 @@ set y [expr {$y - 2 * $step}]
 gui::add_label $x $y "\u25a1 spare cluster" "left center" $spare_color $label_size
 set y [expr {$y - $step}]
 gui::add_label $x $y "\u25c6 ECO cell" "left center" [dict get $group_colors $eco_group] $label_size
+set y [expr {$y - $step}]
+gui::add_label $x $y "\u25cf spare in use" "left center" $used_color $label_size
 
 save_image -area $area -resolution $resolution $::env(PNG)
 puts "picture: wrote $::env(PNG)"

@@ -1,0 +1,6 @@
+# Top respin settings
+
+# Hold every other wire of the level while the touched nets route
+# With the patch stage's 30 um, the router still moved four nets beyond that reach, two of them clock
+# nets, where the incremental global route had given them new guides.
+set respin_hold_margin 10000.0
