@@ -24,6 +24,10 @@ HANDOFF_INPUTS = $(handoff_engine)/$(HANDOFF_SET_tdec_engine).odb $(handoff_top)
         $(BUILD)/$(level)/$(HANDOFF_SET_$(level))/$(level)$(suffix))) \
     $(HANDOFF_ENGINE_ABSTRACT)/tdec_engine.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ENGINE_ABSTRACT)/tdec_engine_$(corner).lib)
 
+HANDOFF_BUDGET_SOURCES = constraints/tdec_top_func.sdc constraints/tdec_top_scan_shift.sdc signoff/tdec_engine.limits.toml \
+    signoff/tdec_engine.toml
+handoff_budgets_env = BUILD=$(BUILD) $(HANDOFF_SETS) CORNER=$(1) MODE=$(2) REPORT_DIR=$(HANDOFF_LOGS) HANDOFF_DIR=$(HANDOFF_DIR)
+
 handoff_flat_inputs = $(foreach level,tdec_top tdec_engine,$(BUILD)/$(level)/$(HANDOFF_SET_$(level))/$(level).v $(BUILD)/$(level)/$(HANDOFF_SET_$(level))/$(level)_$(1).spef)
 
 handoff_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) BUILD=$(BUILD) HANDOFF_DIR=$(HANDOFF_DIR) SET=$(HANDOFF_SET_$(1)) \
@@ -86,10 +90,15 @@ handoff:
 		$(call handoff_env,$(level)) MODE=$(mode) $(PNR_RUN) flow/handoff/sdc.tcl)$(newline)))
 
 # Derive the engine port budgets and measure them on flat timing of both levels
-	$(foreach corner,slow fast,$(call handoff_step,port_budgets_$(corner).txt,budgets_$(corner), \
-		$(call handoff_flat_inputs,$(corner)) $(HANDOFF_DIR)/tdec_engine_func.sdc, \
-		BUILD=$(BUILD) $(HANDOFF_SETS) CORNER=$(corner) REPORT_DIR=$(HANDOFF_LOGS) HANDOFF_DIR=$(HANDOFF_DIR) \
-		$(PNR_RUN) flow/handoff/budgets.tcl)$(newline))
+# The scan ports are measured in a scan shift session, after a functional session for the other ports
+# that leaves its part of the table in the logs.
+	$(foreach corner,slow fast,$(call handoff_step,,budgets_func_$(corner), \
+		$(call handoff_flat_inputs,$(corner)) $(HANDOFF_DIR)/tdec_engine_func.sdc $(HANDOFF_BUDGET_SOURCES), \
+		$(call handoff_budgets_env,$(corner),func) $(PNR_RUN) flow/handoff/budgets.tcl)$(newline)$(call handoff_step, \
+		port_budgets_$(corner).txt,budgets_$(corner), \
+		$(call handoff_flat_inputs,$(corner)) $(HANDOFF_DIR)/tdec_engine_scan_shift.sdc $(HANDOFF_BUDGET_SOURCES) \
+		$(HANDOFF_LOGS)/port_budgets_$(corner)_func.part, \
+		$(call handoff_budgets_env,$(corner),scan_shift) $(PNR_RUN) flow/handoff/budgets.tcl)$(newline))
 
 # Run the two-level clock report
 # A report with missed shares is still the report, because its misses stand in the pending list. Any other

@@ -12,6 +12,7 @@ DELAY_CELLS = "sg13g2_dlygate*"
 BUFFER_CELLS = ("sg13g2_buf_*", "sg13g2_inv_*")
 PHYSICAL_CELLS = ("sg13g2_fill_*", "sg13g2_decap_*")
 MACROS = ("RM_IHPSG13_*", "tdec_engine*")
+SPARE_PREFIX = "spare_"
 
 
 def fail(message):
@@ -99,8 +100,9 @@ def measure(path, sizes, prefix):
     if not cells:
         fail(f"{path}: no cells")
 
-    # Sum the standard-cell area and the hold buffers
+    # Sum the standard-cell area, the spare cells and the hold buffers
     total = 0.0
+    spare = 0.0
     hold = 0.0
     delay_count = 0
     named_count = 0
@@ -114,16 +116,17 @@ def measure(path, sizes, prefix):
         area = sizes[master]
         total += area
         base = instance.rsplit("/", 1)[-1].rsplit(".", 1)[-1]
-        if fnmatch.fnmatch(master, DELAY_CELLS):
+        if base.startswith(SPARE_PREFIX):
+            spare += area
+        elif fnmatch.fnmatch(master, DELAY_CELLS):
             hold += area
             delay_count += 1
         elif base.startswith(prefix) and any(fnmatch.fnmatch(master, buffer) for buffer in BUFFER_CELLS):
             hold += area
             named_count += 1
-    if total == 0.0:
-        fail(f"{path}: no standard-cell area")
-    share = 100.0 * hold / total
-    return level, total, hold, delay_count, named_count, share
+    if total - spare <= 0.0:
+        fail(f"{path}: no standard-cell area besides spare cells")
+    return level, total, spare, hold, delay_count, named_count
 
 
 def main():
@@ -143,18 +146,24 @@ def main():
         fail(f"no cell sizes in {lef}")
 
     # Judge each level on its own
-    print(f"{'level':<14} {'cell area um2':>14} {'hold um2':>10} {'delay cells':>12} {'named':>7} {'share':>7}")
+    # The spare cells serve no logic until a fix connects them, so the limit is judged on the share of the
+    # cell area without them, the larger one. The share with them is printed beside it.
+    print(f"{'level':<14} {'cell area':<15} {'area um2':>12} {'hold um2':>10} {'delay cells':>12} {'named':>7} "
+          f"{'share':>7}")
     misses = []
     for path in arguments.layouts:
         if not os.path.isfile(path):
             fail(f"missing file {path}")
-        level, total, hold, delay_count, named_count, share = measure(path, sizes, arguments.prefix)
-        print(f"{level:<14} {total:14.1f} {hold:10.1f} {delay_count:12d} {named_count:7d} {share:6.2f}%")
+        level, total, spare, hold, delay_count, named_count = measure(path, sizes, arguments.prefix)
+        for basis, area in (("with_spares", total), ("without_spares", total - spare)):
+            print(f"{level:<14} {basis:<15} {area:12.1f} {hold:10.1f} {delay_count:12d} {named_count:7d} "
+                  f"{100.0 * hold / area:6.2f}%")
+        share = 100.0 * hold / (total - spare)
         if share >= arguments.limit:
             misses.append(f"{level} {share:.2f}%")
     if misses:
-        fail(f"hold buffers at or above {arguments.limit}% of cell area: {', '.join(misses)}")
-    print(f"hold buffers: PASS, every level under {arguments.limit}%")
+        fail(f"hold buffers at or above {arguments.limit}% of the cell area without spares: {', '.join(misses)}")
+    print(f"hold buffers: PASS, every level under {arguments.limit}% of its cell area without spares")
 
 
 if __name__ == "__main__":

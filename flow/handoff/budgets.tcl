@@ -2,8 +2,50 @@
 
 source [file join [file dirname [info script]] .. .. scripts flat_session.tcl]
 set handoff_dir $::env(HANDOFF_DIR)
-set engine_sdc $handoff_dir/tdec_engine_func.sdc
-require_file $engine_sdc
+set engine_sdc [require_file [setting ENGINE_SDC $handoff_dir/tdec_engine_$mode.sdc]]
+set limits_file [require_file [setting ENGINE_LIMITS signoff/tdec_engine.limits.toml]]
+set config_file [require_file [setting ENGINE_SIGNOFF signoff/tdec_engine.toml]]
+
+# Judge the scan ports in scan_shift and every other port in func
+# The scan ports shift only in scan_shift, and scan_en and test_mode are held by case analysis in both
+# modes, so they carry no delay.
+set scan_groups {scan_in scan_out scan_en test_mode}
+proc judged_in {mode group} {
+    expr {($group in $::scan_groups) == ($mode eq "scan_shift")}
+}
+
+# Read the tables of one array in a sign-off file, such as [[timing.clock]]
+# A value is kept as a Tcl list, a string without its quotes and an array without brackets and commas.
+proc toml_tables {path array} {
+    set channel [open $path]
+    set lines [split [read $channel] \n]
+    close $channel
+    set tables {}
+    set table {}
+    set inside 0
+    foreach line $lines {
+        regsub {(^|\s)#.*$} $line {} line
+        set line [string trim $line]
+        if {[regexp {^\[+([^\]]+)\]+$} $line -> name]} {
+            if {$inside} {
+                lappend tables $table
+            }
+            set inside [expr {$name eq $array && [string match {\[\[*} $line]}]
+            set table {}
+        } elseif {$inside && [regexp {^(\w+)\s*=\s*(.+)$} $line -> key value]} {
+            dict set table $key [string map {\" "" , " " \[ "" \] ""} $value]
+        }
+    }
+    if {$inside} {
+        lappend tables $table
+    }
+    return $tables
+}
+
+# Tell whether a table applies in a mode, every mode where it names none
+proc applies_in {table mode} {
+    expr {![dict exists $table modes] || $mode in [dict get $table modes]}
+}
 
 # Read the engine's port delays
 # The engine's written constraints hold every delay as a number with the register whose clock arrival it
@@ -31,6 +73,68 @@ set delay_lines [llength [regexp -all -inline -line {^set_(?:input|output)_delay
 set parsed [llength [regexp -all -inline -line $delay_pattern $sdc_text]]
 if {![dict size $delays] || ![dict size $periods] || $parsed != 7 * $delay_lines} {
     puts "budgets: FAIL read [dict size $periods] clocks and [expr {$parsed / 7}] of $delay_lines port delays from $engine_sdc"
+    exit 1
+}
+
+# Check each clock period against the limits of this mode
+set limit_clocks {}
+foreach table [toml_tables $limits_file timing.clock] {
+    if {[applies_in $table $mode]} {
+        lappend limit_clocks $table
+    }
+}
+dict for {clock period} $periods {
+    set limit {}
+    foreach table $limit_clocks {
+        if {[string match [dict get $table name] $clock]} {
+            set limit [dict get $table period_ns]
+            break
+        }
+    }
+    if {$limit eq "" || abs($limit - $period) > 1e-4} {
+        puts "budgets: FAIL $clock period $period ns in $engine_sdc, [expr {$limit eq "" ? "no limit" : "limit $limit ns"}] in $mode"
+        exit 1
+    }
+}
+
+# Derive each group's budget from the engine's delays
+# Every port table of the sign-off that covers a group in this mode must give the same delays. Inputs must
+# arrive within the input delays after the reference arrival. Outputs are valid the period less the maximum
+# output delay after it, and held until the negative minimum delay.
+set port_tables [toml_tables $config_file timing.port]
+set derived {}
+dict for {key sides} $delays {
+    lassign $key group direction clock
+    if {![judged_in $mode $group]} continue
+    set period [dict get $periods $clock]
+    set maximum [tcl::mathfunc::max {*}[dict values [dict get $sides max]]]
+    set minimum [tcl::mathfunc::min {*}[dict values [dict get $sides min]]]
+    set budget_key [dict get {input input_ns output output_ns} $direction]
+    set covered 0
+    foreach table $port_tables {
+        if {![string match [dict get $table name] $group] || ![dict exists $table $budget_key]
+                || ![applies_in $table $mode]} continue
+        incr covered
+        lassign [dict get $table $budget_key] low high
+        if {abs($low - $minimum) > 1e-4 || abs($high - $maximum) > 1e-4} {
+            puts "budgets: FAIL $group $direction delays $minimum to $maximum ns in $engine_sdc, budget $low to $high ns\
+                for [dict get $table name] in $mode"
+            exit 1
+        }
+    }
+    if {!$covered} {
+        puts "budgets: FAIL no $mode port budget for $group $direction in $config_file"
+        exit 1
+    }
+    if {$direction eq "input"} {
+        dict set derived $key [list $period $maximum $minimum [expr {$period - $maximum}] $maximum $maximum $minimum]
+    } else {
+        dict set derived $key [list $period $maximum $minimum [expr {$period - $maximum}] $maximum \
+            [expr {$period - $maximum}] [expr {0.0 - $minimum}]]
+    }
+}
+if {![dict size $derived]} {
+    puts "budgets: FAIL no port delays of the ports judged in $mode in $engine_sdc"
     exit 1
 }
 
@@ -62,27 +166,10 @@ dict for {clock reference} $reference_pins {
         set pin [get_pins -quiet [string map {[ \\[ ] \\]} $engine/$reference]]
         set times [expr {[llength $pin] ? [pin_times report_arrival $pin $clock] : {}}]
         if {$times eq ""} {
-            puts "budgets: FAIL no $clock arrival at the reference register $engine/$reference"
+            puts "budgets: FAIL no $clock arrival at the reference register $engine/$reference in $mode"
             exit 1
         }
         dict set reference_arrival $engine $clock [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
-    }
-}
-
-# Derive each group's budget from the engine's delays
-# Inputs must arrive within the input delays after the reference arrival. Outputs are valid the period less
-# the maximum output delay after it, and held until the negative minimum delay.
-set derived {}
-dict for {key sides} $delays {
-    lassign $key group direction clock
-    set period [dict get $periods $clock]
-    set maximum [tcl::mathfunc::max {*}[dict values [dict get $sides max]]]
-    set minimum [tcl::mathfunc::min {*}[dict values [dict get $sides min]]]
-    if {$direction eq "input"} {
-        dict set derived $key [list $period $maximum $minimum [expr {$period - $maximum}] $maximum $maximum $minimum]
-    } else {
-        dict set derived $key [list $period $maximum $minimum [expr {$period - $maximum}] $maximum \
-            [expr {$period - $maximum}] [expr {0.0 - $minimum}]]
     }
 }
 
@@ -90,7 +177,6 @@ dict for {key sides} $delays {
 # Inputs give their latest and earliest arrival, outputs the earliest setup and latest hold required time
 # that the top sets at the pin, all from the reference arrival.
 set rows {}
-set untimed 0
 foreach engine $engines {
     dict for {key budget} $derived {
         lassign $key group direction clock
@@ -111,8 +197,8 @@ foreach engine $engines {
         }
         set zero [dict get $reference_arrival $engine $clock]
         if {[llength $late] != [llength $ports]} {
-            incr untimed
-            lappend rows [list $engine $group $direction $clock [llength $ports] $late_budget untimed {} $early_budget untimed {}]
+            lappend rows [list $engine $mode $group $direction $clock [llength $ports] $late_budget untimed {} \
+                $early_budget untimed {}]
             continue
         }
         if {$direction eq "input"} {
@@ -126,28 +212,72 @@ foreach engine $engines {
             set late_margin [expr {$late_measured - $late_budget}]
             set early_margin [expr {$early_budget - $early_measured}]
         }
-        lappend rows [list $engine $group $direction $clock [llength $ports] $late_budget $late_measured $late_margin \
-            $early_budget $early_measured $early_margin]
+        lappend rows [list $engine $mode $group $direction $clock [llength $ports] $late_budget $late_measured \
+            $late_margin $early_budget $early_measured $early_margin]
     }
 }
 
-# Write the table
-set table [list "Engine port budgets at the $corner corner, functional mode (ns, from the clock arrival at the engine's reference register)" ""]
-lappend table "Derived from the engine's constraints ($engine_sdc)" ""
-lappend table [format "%-16s %-6s %-9s %7s %9s %9s %12s %9s" group dir clock period max_delay min_delay engine_share top_share]
-dict for {key budget} $derived {
-    lassign $key group direction clock
-    lassign $budget period maximum minimum engine_share top_share
-    lappend table [format "%-16s %-6s %-9s %7.3f %9.3f %9.3f %12.3f %9.3f" $group [dict get {input in output out} $direction] $clock \
-        $period $maximum $minimum $engine_share $top_share]
+# Fail when no group could be timed, because the table would then hold no measurement
+set untimed [llength [lsearch -all -index 7 $rows untimed]]
+if {$untimed == [llength $rows]} {
+    puts "budgets: FAIL no port group timed at any engine in $mode"
+    exit 1
 }
-lappend table "" "Measured on the routed layout by flat timing of both levels" \
+
+# Keep this mode's part for the table
+# The functional session runs first and leaves its part in the report folder. The scan shift session adds
+# its own and writes the table.
+set part [dict create corner $corner mode $mode sdc $engine_sdc derived $derived rows $rows \
+    reference_pins $reference_pins reference_arrival $reference_arrival]
+set part_file $report_dir/port_budgets_${corner}_$mode.part
+set out [open $part_file w]
+puts $out $part
+close $out
+if {$mode eq "func"} {
+    puts "budgets: wrote the functional part $part_file, [llength $rows] groups, $untimed untimed"
+    exit 0
+}
+set channel [open [require_file $report_dir/port_budgets_${corner}_func.part]]
+set functional [read $channel]
+close $channel
+if {[catch {dict get $functional corner} part_corner] || $part_corner ne $corner
+        || [dict get $functional mode] ne "func"} {
+    puts "budgets: FAIL $report_dir/port_budgets_${corner}_func.part is no functional part at the $corner corner"
+    exit 1
+}
+set parts [list $functional $part]
+
+# Write the table
+set table [list "Engine port budgets at the $corner corner (ns, from the clock arrival at the engine's reference register in the row's mode)" ""]
+lappend table "Derived from the engine's constraints of each mode:"
+foreach part $parts {
+    lappend table "  [dict get $part mode]: [dict get $part sdc]"
+}
+lappend table "Scan ports are judged in scan_shift, where they shift, and every other port in func." ""
+lappend table [format "%-10s %-16s %-6s %-9s %7s %9s %9s %12s %9s" mode group dir clock period max_delay min_delay \
+    engine_share top_share]
+foreach part $parts {
+    dict for {key budget} [dict get $part derived] {
+        lassign $key group direction clock
+        lassign $budget period maximum minimum engine_share top_share
+        lappend table [format "%-10s %-16s %-6s %-9s %7.3f %9.3f %9.3f %12.3f %9.3f" [dict get $part mode] $group \
+            [dict get {input in output out} $direction] $clock $period $maximum $minimum $engine_share $top_share]
+    }
+}
+lappend table "" "Measured on the routed layout by flat timing of both levels in the row's mode" \
     "Inputs: latest and earliest arrival at the pin. Outputs: earliest setup and latest hold required time at the pin." \
     "A margin is positive where the layout keeps within the budget." ""
-lappend table [format "%-10s %-16s %-6s %-9s %5s %9s %9s %9s %9s %9s %9s" engine group dir clock bits \
+lappend table [format "%-10s %-10s %-16s %-6s %-9s %5s %9s %9s %9s %9s %9s %9s" engine mode group dir clock bits \
     late_budget late late_margin early_budget early early_margin]
-foreach row $rows {
-    lassign $row engine group direction clock bits late_budget late_measured late_margin early_budget early_measured early_margin
+set all_rows {}
+foreach engine $engines {
+    foreach part $parts {
+        lappend all_rows {*}[lsearch -all -inline -index 0 -exact [dict get $part rows] $engine]
+    }
+}
+foreach row $all_rows {
+    lassign $row engine row_mode group direction clock bits late_budget late_measured late_margin early_budget \
+        early_measured early_margin
     set values {}
     foreach value [list $late_budget $late_measured $late_margin $early_budget $early_measured $early_margin] {
         if {[string is double -strict $value]} {
@@ -155,17 +285,21 @@ foreach row $rows {
         }
         lappend values $value
     }
-    lappend table [format "%-10s %-16s %-6s %-9s %5d %9s %9s %9s %9s %9s %9s" $engine $group \
+    lappend table [format "%-10s %-10s %-16s %-6s %-9s %5d %9s %9s %9s %9s %9s %9s" $engine $row_mode $group \
         [dict get {input in output out} $direction] $clock $bits {*}$values]
 }
 lappend table "" "Reference arrival (ns, midway between early and late)"
-dict for {engine clocks} $reference_arrival {
-    dict for {clock value} $clocks {
-        lappend table [format "%-10s %-9s %-64s %8.3f" $engine $clock [dict get $reference_pins $clock] $value]
+foreach engine $engines {
+    foreach part $parts {
+        dict for {clock value} [dict get $part reference_arrival $engine] {
+            lappend table [format "%-10s %-10s %-9s %-64s %8.3f" $engine [dict get $part mode] $clock \
+                [dict get $part reference_pins $clock] $value]
+        }
     }
 }
 set out [open $handoff_dir/port_budgets_$corner.txt w]
 puts $out [join $table \n]
 close $out
 puts [join $table \n]
-puts "budgets: wrote $handoff_dir/port_budgets_$corner.txt, [llength $rows] groups, $untimed untimed"
+set untimed [llength [lsearch -all -index 7 $all_rows untimed]]
+puts "budgets: wrote $handoff_dir/port_budgets_$corner.txt, [llength $all_rows] groups, $untimed untimed"

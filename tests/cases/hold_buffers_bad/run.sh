@@ -28,6 +28,8 @@ expect() {
 expect good.def pass "hold buffers: PASS"
 expect heavy.def fail "tdec_engine 4.64%"
 expect named.v fail "tdec_engine 2.01%"
+expect spares.def fail "with_spares .* 1.96%"
+expect spares.def fail "tdec_engine 2.37%"
 expect unknown_cell.def fail "no size for sg13g2_spare_1"
 expect truncated.def fail "33 components read of 36 declared"
 expect absent.def fail "missing file"

@@ -1,0 +1,4 @@
+# Small design, scan shift
+create_clock -name core_clk -period 25.0 [get_ports core_clk]
+set_input_delay 5.0 -clock core_clk [get_ports {data_in scan_in}]
+set_output_delay 5.0 -clock core_clk [get_ports {data_out scan_out}]
