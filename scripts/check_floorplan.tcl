@@ -524,23 +524,30 @@ proc clock_port_of {iterm} {
     return ""
 }
 
-# Spare flip-flops stand on no chain, with every input tied, and are counted apart
+# Spare flip-flops stand on no chain and are counted apart
+# One that an ECO wired into the logic (its clock off the tie) holds state that no chain reaches.
 set scan_flops {}
 set plain_flops {}
 set spare_flops {}
+set spare_flops_used {}
 foreach cell $cells {
     if {[scan_flop $cell]} {
         dict set scan_flops [$cell getName] $cell
     } elseif {[string match sg13g2_df* [[$cell getMaster] getName]]} {
         if {[string match spare_* [$cell getName]]} {
             lappend spare_flops [$cell getName]
+            set clock [[$cell findITerm CLK] getNet]
+            if {$clock ne "NULL" && ![string match spare_*_low [$clock getName]]} {
+                lappend spare_flops_used [$cell getName]
+            }
         } else {
             lappend plain_flops [$cell getName]
         }
     }
 }
 if {[llength $spare_flops] > 0} {
-    puts "check: [llength $spare_flops] spare flip-flops, on no chain"
+    puts "check: [llength $spare_flops] spare flip-flops, on no chain, [llength $spare_flops_used] of them in use\
+        [expr {[llength $spare_flops_used] ? "($spare_flops_used, state that no chain reaches)" : ""}]"
 }
 result "every flop a scan flop" [expr {![llength $plain_flops]}] \
     "[dict size $scan_flops] scan flops[expr {[llength $plain_flops] ? ", plain: [lrange $plain_flops 0 5]" : ""}]"
