@@ -198,7 +198,8 @@ PROVE_COUNTERS_OUT = $(BUILD)/prove_counters
 .PHONY: prove-counters
 prove-counters: release-tree-$(LATEST)
 	@mkdir -p $(PROVE_COUNTERS_OUT)
-	@bash scripts/prove_counters.sh $(SRC)/$(LATEST)/rtl/top/tdec_regs.sv $(PROVE_COUNTERS_OUT) \
+	@PROVE_RELEASE=$(subst _,.,$(LATEST:release_%=%)) bash scripts/prove_counters.sh \
+		$(SRC)/$(LATEST)/rtl/top/tdec_regs.sv $(PROVE_COUNTERS_OUT) \
 		$(SRC)/$(LATEST)/tests/formal/tdec_regs_props.sv 2>&1 \
 		| tee $(PROVE_COUNTERS_OUT)/prove_counters.log; exit $${PIPESTATUS[0]}
 

@@ -6,14 +6,15 @@ regs=${1:-}
 work=${2:-build/prove_counters}
 timeout_s=${PROVE_TIMEOUT_S:-900}
 max_length=${PROVE_MAX_LENGTH:-4}
-props=$(realpath -m --relative-to=. "$(dirname "$0")/../tests/formal/tdec_regs_props.sv")
+release=${PROVE_RELEASE:-1.1}
+props=${3:-$(realpath -m --relative-to=. "$(dirname "$0")/../tests/formal/tdec_regs_props.sv")}
 
 fail() {
     echo "counter proof: FAIL, $*"
     exit 1
 }
 
-[ -n "$regs" ] || fail "usage: scripts/prove_counters.sh TDEC_REGS_SV [WORK_DIR]"
+[ -n "$regs" ] || fail "usage: scripts/prove_counters.sh TDEC_REGS_SV [WORK_DIR [PROPS_SV]]"
 [ -f "$regs" ] || fail "cannot read $regs"
 [ -f "$props" ] || fail "cannot read $props"
 command -v yosys > /dev/null || fail "no yosys on PATH"
@@ -28,9 +29,19 @@ mkdir -p "$work"
 rm -f "$work"/{prepare,all,each}.ys "$work"/{all,each}.log "$work"/properties.txt
 
 # List the properties that must be proved
+# Release 1.2 adds the reads with CONTROL[2] (clear on read) at 1 and at 0, and CONTROL[2] itself.
 names=(BURSTS_IN BURSTS_OUT CRC_FAILURES DISCARDED)
 rows=(event_below_maximum event_at_maximum write_alone write_and_event neither core_reset read_value)
 expected=(id_value)
+case "$release" in
+    1.1) ;;
+    1.2)
+        rows+=(clearing_read_below_maximum clearing_read_at_maximum clearing_read_and_event_below_maximum
+               clearing_read_and_event_at_maximum plain_read)
+        expected+=(control_reset control_write control_hold control_read)
+        ;;
+    *) fail "unknown release $release (1.1 or 1.2)" ;;
+esac
 for index in 0 1 2 3; do
     for row in "${rows[@]}"; do
         expected+=("counter[$index].$row")
@@ -42,6 +53,8 @@ label() {
     local property=$1
     if [[ $property =~ ^counter\[([0-3])\]\.(.*)$ ]]; then
         echo "${names[${BASH_REMATCH[1]}]} ${BASH_REMATCH[2]}"
+    elif [[ $property == control_* ]]; then
+        echo "CONTROL ${property}"
     else
         echo "ID ${property}"
     fi
