@@ -6,8 +6,10 @@ requirements and the plan. DR-1 to DR-12 come from that review and DR-13 to
 DR-17 from a second review of the plan, DR-18 to DR-21 from a review of
 the latch window buffers that run S5 tried, and DR-22 to DR-35 from a review
 of the release 1.1 change to the error counters and the ID, which worked each
-case through the specification and the RTL and names the ones that hold. Each finding was shown with a
-concrete failing case, and each fix stands in the specification. Bench runs are named as ``tb/tdec_engine_tb.sv +test=NAME`` and
+case through the specification and the RTL and names the ones that hold.
+DR-36 to DR-47 come from a review of the release 1.2 change, clear on read
+(CONTROL[2]) and its respin, made in the same way. Each finding was shown with a
+concrete failing case, and each fix stands in the specification unless its row says that it is open. Bench runs are named as ``tb/tdec_engine_tb.sv +test=NAME`` and
 ``tb/tdec_top_tb.sv +test=NAME``, and sign-off checks by the name that the
 sign-off command gives them.
 
@@ -440,6 +442,156 @@ sign-off command gives them.
      - ``make bench-limit`` (``+test=counter_limit`` and
        ``+test=counter_clear`` with the preset build) and ``make
        prove-counters``.
+   * - DR-36
+     - A clearing read of CRC_FAILURES or DISCARDED in the cycle of an
+       event, at 5 and at 0xFFFFFFFF. The clear term comes first and loads
+       the event bit, while the node's answer register takes the old value
+       at the same edge. The read returns 5 or 0xFFFFFFFF and the counter
+       then reads 1, or 0 without the event. The case holds, as the rows
+       for a clearing read in the counter table give it.
+     - none, holds
+     - None needed.
+     - ``tb/tdec_top_tb.sv +test=counter_clear`` (DR-35, a dropped beat a
+       cycle before, in and after the access from 0xFFFFFFFF and 0x1234,
+       and a CRC failure forced into the access cycle),
+       ``+test=clear_on_read`` (the same beat from 0 and 3, and clearing
+       reads amid a stream of dropped beats), ``+test=clear_sweep`` and
+       ``make prove-counters``.
+   * - DR-37
+     - A clearing read of CRC_FAILURES at 7 whose frame a ring reset
+       meets. A reset that falls 11 to 13 ``core_clk`` edges after the end
+       of the frame still lets the issued access complete, and a later one
+       meets the frame after its access. Either way the frame is lost with
+       the count, and the next read returns 0. An earlier reset makes no
+       access, and the next read returns 7. The case holds, as the text on
+       a lost clearing read gives it.
+     - none, holds
+     - None needed.
+     - No bench run covers it. ``tb/tdec_top_tb.sv +test=clear_on_read``
+       applies a ring reset between frames only.
+   * - DR-38
+     - ``core_clk`` stops while the top's node waits with a clearing read.
+       The master gives the frame up after 64 ``ring_clk`` cycles. When the
+       clock runs again the access is made, and the frame returns late with
+       0x01 and the count, where it can pass for the answer of the next
+       frame. With ``ring_rst_n`` applied in between, as the specification
+       advises, the core half misses the reset and still makes the access,
+       so the count is cleared with no answer. The specification says that
+       such a frame will not return, and gives no access after the reset.
+     - minor
+     - Specification change in Latency and time-out: a frame held for a
+       stopped ``core_clk`` is the one that can return after 64 cycles, with
+       its access made; apply ``ring_rst_n`` after a lost frame before the
+       next one; an access requested before the clock stopped can still be
+       made after that reset, with no answer. No RTL change.
+     - ``tb/tdec_top_tb.sv +test=noisy`` returns an ID read held at each
+       node with ``core_clk`` stopped. No bench run holds a clearing read or applies
+       a ring reset while ``core_clk`` is stopped.
+   * - DR-39
+     - A 3-cycle core reset stepped across a clearing read of CRC_FAILURES
+       at 7. Falling 14 or 15 ``core_clk`` edges after the end of the frame,
+       it clears the acknowledge of an access already made, so the frame is
+       answered 0x02 with its data unchanged. The specification says that a
+       refused read makes no access, and that a frame is refused unless its
+       access had been made. The counter is 0 either way, because the reset
+       clears it.
+     - minor
+     - Specification change in Top registers and in Ring access during a
+       reset: a read answered 0x02 may have made its access just before the
+       core reset, whose clear then takes its place. No RTL change.
+     - No bench run covers it. ``tb/tdec_top_tb.sv +test=reset_sweep``
+       steps resets across a WAVE_LO write and a BURSTS_IN clear only.
+   * - DR-40
+     - CONTROL[2] written while DISCARDED stands at 0xFFFFFFFF. The write
+       has another address, so the counter keeps 0xFFFFFFFF, and the next
+       read returns it and clears it. No read can share a cycle with the
+       write of CONTROL, because the master waits for each frame, a node
+       ignores a frame that arrives while it is busy, and the core half
+       makes one access a request. The case holds.
+     - none, holds
+     - None needed.
+     - ``tb/tdec_top_tb.sv +test=counter_limit`` (DR-35, CONTROL[2] written
+       after counting to the maximum) and ``make prove-counters``. The
+       ring node's assertion ``single_access`` in every bench run.
+   * - DR-41
+     - A read of CONTROL returns bits [2:0] as last written and 0 above
+       them, and clears no counter, since the clear terms decode addresses
+       0x06 and 0x07 alone. A write of 0xFFFFFFF8 reads back 0. The case
+       holds.
+     - none, holds
+     - None needed.
+     - ``tb/tdec_top_tb.sv +test=clear_on_read`` (CONTROL read back, and
+       read between two counts of DISCARDED) and ``make prove-counters``.
+   * - DR-42
+     - Release 1.1 ignored writes to CONTROL[31:2]. A driver that sets both
+       holds with 0x7 or 0xFFFFFFFF also sets CONTROL[2] on release 1.2,
+       and its reads then clear the error counts, so differences of reads
+       go wrong. A driver that writes 0x1 and 0x0 for the input hold
+       clears CONTROL[2] under a task that sums clearing reads, which then
+       counts every event again at each read. A core reset clears the bit
+       as well, seen only if a frame is refused.
+     - minor
+     - Specification change in Registers and in Top registers: write 0 to
+       bits that a table does not name, change one field by reading the
+       register and writing it back, and read CONTROL again after any 0x02
+       answer from the top and before a series of clearing reads. No RTL
+       change.
+     - No bench run covers it. ``tb/tdec_top_tb.sv +test=clear_on_read``
+       writes 0xFFFFFFF8 with the holds at 0, and ``make prove-counters``
+       checks bit 2 alone.
+   * - DR-43
+     - Reads of BURSTS_IN and BURSTS_OUT with CONTROL[2] at 1. The clear
+       terms decode 0x06 and 0x07 alone, so both counters keep counting and
+       wrap, and a write still clears them. The case holds.
+     - none, holds
+     - None needed.
+     - ``tb/tdec_top_tb.sv +test=clear_on_read``, ``+test=counter_limit``
+       (DR-35, after the wrap) and ``make prove-counters``.
+   * - DR-44
+     - Reads of address 0x06 or 0x07 that do not reach the top's register
+       block. With hops 1 to 4 an engine answers 0x03, with hops 5 the
+       frame returns pending, and an unlisted top address is answered
+       0x03. None of them clears a counter. The engines' registers and ID
+       do not change in release 1.2. The case holds.
+     - none, holds
+     - None needed.
+     - ``tb/tdec_top_tb.sv +test=clear_on_read`` (address 0x0E, engine 0's
+       0x07 and hops 5, then DISCARDED still holds its 4 beats).
+   * - DR-45
+     - Two requests. The ring has one master, a second frame that reaches a
+       busy node is ignored whole, and the core half makes one access a
+       request, so no frame clears twice. Two tasks that share the master
+       and both read with CONTROL[2] at 1 split the count between them, as
+       the rule for clearing reads gives it. The case holds.
+     - none, holds
+     - None needed.
+     - ``tb/tdec_top_tb.sv +test=noisy`` (a frame sent behind a held one is
+       dropped) and the assertion ``single_access``.
+   * - DR-46
+     - The ID reads 0x7DEC0102 in the RTL. In the respun netlist release
+       1.1's OR gate on answer bit 0 moves to bit 1, and a read of CONTROL
+       brings CONTROL[2] into answer bit 2. The equivalence step proves that
+       netlist equal to the release 1.2 RTL, and the bench expects
+       0x7DEC0102. The case holds.
+     - none, holds
+     - None needed.
+     - ``tb/tdec_top_tb.sv +test=ring_resets``, ``+test=noisy``,
+       ``+test=test_mode``, ``+test=ring_short`` and ``+test=clear_on_read``,
+       ``make prove-counters`` (``id_value``) and the equivalence step on
+       ``build/tdec_top/respin/tdec_top.v``.
+   * - DR-47
+     - CONTROL[2] is held in a spare flip-flop (``spare_c08_dff1``,
+       ``sg13g2_dfrbpq_1``), which is no scan cell and stands on no chain.
+       Scan can neither set nor observe it, so faults on the bit and on the
+       clear and read gates that it feeds are outside the scan test, against
+       full scan in every other flip-flop.
+     - minor
+     - None in metal, since every spare flip-flop of release 1.1 is a plain
+       one. The plan, the integration notes and the release notes name
+       CONTROL[2] as the one functional flip-flop of the top outside the
+       scan chains. Open as a weakness of release 1.2.
+     - No scan run covers it. Its function is covered by the bench runs
+       above.
 
 **DR-30.** The changed RTL answers an ID read of the top with 0x7DEC0101,
 while ``tb/tdec_top_tb.sv`` keeps ``TOP_ID = 32'h7DEC0100``. Run
@@ -491,3 +643,94 @@ at 128 MHz and far beyond the 40 s of simulation that all runs share. The
 property check (``make prove-counters``) proves every row of the table for all four counters by induction
 of length 1, and it fails on the release 1.0 RTL (wrapping error counters)
 and on a copy whose clear drops the event.
+
+**DR-36.** In ``tdec_regs`` the clear term of CRC_FAILURES and DISCARDED is
+``reg_valid`` at the counter's address with ``reg_write`` or CONTROL[2], and
+it loads the event bit ahead of the increment branch, so the test for the
+maximum never blocks it. ``reg_rdata`` is the counter itself, and the node's
+answer register takes it at the edge that ends the access. A simulation of
+the ring node with the register block alone, made for this review and not
+kept in the repository, gave 5 then 1 and 0xFFFFFFFF then 1 with an event in
+the access cycle, and 5 then 0 and 0xFFFFFFFF then 0 without one, for both
+counters.
+
+**DR-37.** The core half serves a request only while its copy of the ring
+reset is high, and that copy is taken through two ``core_clk`` flip-flops,
+like the request. In the same simulation a ring reset of 3 ``ring_clk``
+cycles was stepped one ``core_clk`` edge at a time from the end of a
+clearing read of CRC_FAILURES at 7. Up to 10 edges no access was made and
+the next read returned 7. From 11 to 13 edges the access was made after the
+reset fell, and from 14 edges before it. No frame returned, and the next
+read returned 0 in each of those cases. The specification allows both
+outcomes and tells you to treat the total as a lower bound.
+
+**DR-38.** With ``core_clk`` stopped after the request had entered the core
+half's synchronizer, a clearing read of CRC_FAILURES at 7 did not return
+within 64 ``ring_clk`` cycles. With the clock running again 400 ns later it
+returned with 0x01 and 7, and CRC_FAILURES then read 0. When a ring reset
+was applied while the clock was stopped, the core half never saw it, the
+access was still made when the clock ran (stops 12 to 14 ``core_clk`` edges
+after the end of the frame), and the count was lost with no answer. The
+counter outcome fits the rule for a lost clearing read, but the
+specification says that a frame that has not returned in 64 cycles will not
+return, so a master that follows it can take the late frame for the answer
+of the next one.
+
+**DR-39.** The node refuses a frame when the core half's ready is low three
+``ring_clk`` cycles after the request and no acknowledge has arrived. A core
+reset clears the acknowledge and the ready at once. In the simulation a core
+reset of 3 ``core_clk`` cycles that fell 14 or 15 edges after the end of a
+clearing read came after the access but before the acknowledge had crossed,
+and the frame came back 0x02 with its data bytes as sent. Earlier resets
+gave 0x01 with 0 (access after the reset) or 0x02 with no access, and later
+ones 0x01 with 7. The text on refused reads, written for release 1.2, says
+that such a read makes no access, which the RTL does not bear out. The
+outcome you can see does not change, because the reset clears the counter.
+
+**DR-40.** The top's node is the only path into ``tdec_regs``, one frame is
+executed at a time, and ``single_access`` asserts that ``reg_valid`` never
+lasts two cycles. A read of a counter therefore comes at least one frame
+after the write of CONTROL and sees the new bit. The simulation wrote 0x4
+with DISCARDED at 0xFFFFFFFF and then read 0xFFFFFFFF and 0.
+
+**DR-41.** The answer multiplexer gives ``{29'd0, clear_on_read,
+dispatch_hold, input_hold}`` for address 0x01, and nothing in the counters
+depends on a read of it. The simulation read 0x3, 0x4 and 0x7 after writes
+of 0x3, 0x4 and 0xFFFFFFFF.
+
+**DR-42.** The specification says that a write of CONTROL sets all three
+bits, which the RTL does, but release 1.1 said that bits without a name
+ignore writes, so a driver written for it may put ones there. Neither the
+CONTROL table nor the general register rules tell you to write them as 0.
+CONTROL[2] can also change under a task that relies on it, through a write
+of the holds by another task or a core reset, and nothing but a read of
+CONTROL shows that it has. A metal-only release cannot move the bit to a
+register of its own.
+
+**DR-43.** The write decodes of BURSTS_IN and BURSTS_OUT still take
+``reg_valid`` and ``reg_write`` alone, so a read with CONTROL[2] at 1 falls
+to their increment branch. The simulation read BURSTS_IN at 9 twice with
+CONTROL[2] at 1.
+
+**DR-44.** A frame with hops other than 0 never raises the top's request,
+and an engine's ``reg_known`` is 0 above address 0x05. The engine RTL is the
+same file set in releases 1.1 and 1.2.
+
+**DR-45.** A busy node drops a new frame whole, and the core half raises
+``reg_valid`` for one cycle a request, with the acknowledge held until the
+request falls. A frame is therefore executed at most once.
+
+**DR-46.** The respin script moves the OR gate that release 1.1 put on
+answer bit 0 to bit 1, and adds two spare NAND gates that bring CONTROL[2]
+into answer bit 2 on a read of address 0x01. The equivalence step on
+``build/tdec_top/respin/tdec_top.v`` against the release 1.2 RTL reported
+EQUIVALENT (exit 0), with ``scan_en`` held at 0 and both resets applied at
+the start.
+
+**DR-47.** The spares of release 1.1 were placed as plain flip-flops with a
+reset, with their inputs tied, and were left off the scan chains. The respin
+takes ``spare_c08_dff1`` for CONTROL[2], clocks it from
+``clknet_leaf_305_core_clk`` and resets it from a reset net of the register
+block. Every other functional flip-flop of the top is a scan flip-flop, so
+this bit and the gates behind it are the only functional logic of the top
+that the scan test cannot reach.

@@ -719,7 +719,15 @@ repeat.
 
 An addressed node waits for its core logic. If ``core_clk`` stops while a
 node waits, the node holds the frame until ``core_clk`` runs again, and drops
-all later frames meanwhile. Apply ``ring_rst_n`` to clear it.
+all later frames meanwhile. This is the one case in which a frame can return
+more than 64 cycles after it was sent: once ``core_clk`` runs, the access is
+made and the frame goes on with its answer, where a master that gave it up
+could take it for the answer to its next frame. After a lost frame, apply
+``ring_rst_n`` before you send the next one. The ring reset clears the held
+frame, but the core half of the node sees the reset only on ``core_clk``
+edges, so an access that was requested before ``core_clk`` stopped can still
+be made once it runs, with no answer. A write or a clearing read lost in this
+way is one whose access may have been made, as above.
 
 Core access
 ~~~~~~~~~~~
@@ -734,8 +742,11 @@ Registers
 ---------
 
 All registers are 32 bits wide. Bits that a table does not name read 0 and
-ignore writes. A write to a read-only register is answered 0x01 and has no
-effect. An address that a table does not list is answered 0x03.
+ignore writes. Write them as 0: a later release can give such a bit a
+meaning, as release 1.2 did with CONTROL[2]. To change one field of a
+register with several fields, read the register and write the value back
+with that field changed. A write to a read-only register is answered 0x01 and
+has no effect. An address that a table does not list is answered 0x03.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -860,7 +871,10 @@ Top registers
 
 A core reset clears all three bits, and a ring reset leaves them as they are.
 A write of CONTROL sets all three bits, so give the holds their wanted values
-in the same write that sets or clears bit 2.
+in the same write that sets or clears bit 2. Since a core reset or another
+task's write can change bit 2 under a task that relies on clearing reads,
+read CONTROL again after any answer 0x02 from the top, and before a series of
+reads whose values you add up.
 
 The four counters are 32 bits. BURSTS_IN and BURSTS_OUT wrap from 0xFFFFFFFF
 to 0, so that a rate is the difference of two reads taken modulo 2^32.
@@ -986,10 +1000,13 @@ edges before the edge at which its status beat transfers on the payload
 output, and exactly two edges before it while ``pay_tready`` has stayed at 1
 since the last core reset.
 
-A read that the node refuses (response 0x02) makes no access, so it clears
-nothing, and its data bytes return as you sent them. The node refuses only
-around a core reset, which clears the counters itself. Read the counter again
-to get the events since that reset.
+A read that the node refuses (response 0x02) returns its data bytes as you
+sent them. The node refuses only around a core reset, which clears the
+counters and CONTROL itself. Such a read made no access, or made it in the
+last cycles before the core reset, whose clear then took its place; either
+way the counter holds only events since that reset, and the count before it
+is lost. Read CONTROL and the counter again to get the events since that
+reset.
 
 A clearing read whose frame is lost (see `Latency and time-out`_) may or may
 not have made its access. If it did, the count that it took is lost with the
@@ -1166,9 +1183,12 @@ Ring access during a reset
   point, 8 ``ring_clk`` cycles after its first byte reached the node, 3
   cycles or more after ``core_rst_n`` fell and before it rose. A frame that
   was waiting for its access when the reset fell is answered 0x02 as well,
-  unless the access had already been made. A frame that meets the start or
-  the end of the reset is answered 0x01 or 0x02, and 0x02 means that the
-  register holds its old or its reset value.
+  unless the access had already been made and its acknowledge had reached
+  the ring side. An access made in the last cycles before the reset can
+  therefore be answered 0x02, and the reset then clears what it wrote or
+  cleared. A frame that meets the start or the end of the reset is answered
+  0x01 or 0x02, and 0x02 means that the register holds its old or its reset
+  value.
 
 First cycles after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
