@@ -492,3 +492,23 @@ capacity. Area is standard-cell area without macros.
      - n/a
      - n/a
      - :doc:`V2-counter-limit`
+   * - P2
+     - top (release 1.2)
+     - respin stage, metal only, routed
+     - +0.370
+     - 0
+     - +0.072
+     - n/a
+     - 0
+     - 341,922
+     - :doc:`P2-release-1.2-respin`
+   * - V3
+     - top (release 1.2)
+     - benches, limit runs and counter proof of clear on read, with their bad inputs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`V3-clear-on-read`
