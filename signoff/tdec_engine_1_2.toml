@@ -11,11 +11,15 @@ synth = "$build/tdec_engine/synth/tdec_engine.v"
 def = "$build/tdec_engine/$set/tdec_engine.def"
 gds = "$build/tdec_engine/$set/tdec_engine.gds"
 
-# The engine of release 1.2 is release 1.1's, unchanged in every layer.
+# Release 1.2 changes only the top, so the engine's final set is release 1.1's patch set, the same
+# file (SET_tdec_engine_release_1_2 in the Makefile). The sign-off compares no layout with itself
+# ("frozen.start is the final layout itself"), so the engine is judged against the base of its one
+# ECO, release 1.0's ECO set, as in release 1.1.
 [frozen]
-start = "$build/tdec_engine/patch/tdec_engine.def"
-keep = ["ports", "logic", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-reason = "release 1.2 changes only the top, in metal; the engine is release 1.1's"
+start = "$build/tdec_engine/eco/tdec_engine.def"
+keep = ["ports", "logic", "placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_*_dff*"]
+reason = "the spare flip-flops of release 1.1 are new cells whose clock pins are tied low; they join no clock tree"
 
 # The layout reads the kit's own LEFs, not the flow platform's copies
 [platform]
@@ -113,11 +117,8 @@ scheme = "qualified"
 from = ["*u_ring_node.frame_head*", "*u_ring_node.frame_addr*", "*u_ring_node.frame_data*", "*u_ring_node.answer_data*", "*u_ring_node.answer_known*"]
 reason = "frame and answer registers hold still from before the request is raised until the acknowledge is seen, and are read only under the synchronized request or acknowledge"
 
-# Targets of the ECO
-[[goal]]
-figure = "cells_added"
-max = 0
-
+# Targets of release 1.1's ECO, which the engine of release 1.2 keeps: spare cells added, no base cell
+# removed, resized or moved
 [[goal]]
 figure = "cells_removed"
 max = 0
