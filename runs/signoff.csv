@@ -16,6 +16,23 @@ tdec_engine,setup_slack_ns,0.295262
 tdec_engine,synth_cells,54068
 tdec_engine,timed_endpoints,32312
 tdec_engine,wire_length_um,3.87327e+06
+tdec_engine_1_2,bench_decode_cycles,10324
+tdec_engine_1_2,bench_half_iteration_cycles,586
+tdec_engine_1_2,bench_half_iteration_cycles_16qam,586
+tdec_engine_1_2,bench_half_iteration_cycles_8psk,586
+tdec_engine_1_2,cell_area_um2,1.04381e+06
+tdec_engine_1_2,core_area_um2,2.3103e+06
+tdec_engine_1_2,die_area_um2,2.34602e+06
+tdec_engine_1_2,excepted_endpoints,200
+tdec_engine_1_2,exceptions,12
+tdec_engine_1_2,hold_slack_ns,0.088
+tdec_engine_1_2,max_delays_ns,32.81
+tdec_engine_1_2,period_ns,7.81
+tdec_engine_1_2,power_mw,97.2393
+tdec_engine_1_2,setup_slack_ns,0.295262
+tdec_engine_1_2,synth_cells,54068
+tdec_engine_1_2,timed_endpoints,32312
+tdec_engine_1_2,wire_length_um,3.87327e+06
 tdec_top,bench_burst_interval_cycles,2484
 tdec_top,cell_area_um2,341922
 tdec_top,core_area_um2,7.65016e+06
@@ -30,3 +47,17 @@ tdec_top,setup_slack_ns,0.146633
 tdec_top,synth_cells,14806
 tdec_top,timed_endpoints,15692
 tdec_top,wire_length_um,1.51637e+06
+tdec_top_1_2,bench_burst_interval_cycles,2484
+tdec_top_1_2,cell_area_um2,341922
+tdec_top_1_2,core_area_um2,7.65016e+06
+tdec_top_1_2,die_area_um2,1.48648e+07
+tdec_top_1_2,excepted_endpoints,324
+tdec_top_1_2,exceptions,12
+tdec_top_1_2,hold_slack_ns,0.075988
+tdec_top_1_2,max_delays_ns,32.81
+tdec_top_1_2,period_ns,7.81
+tdec_top_1_2,power_mw,413.983
+tdec_top_1_2,setup_slack_ns,0.146212
+tdec_top_1_2,synth_cells,14846
+tdec_top_1_2,timed_endpoints,15696
+tdec_top_1_2,wire_length_um,1.51796e+06
