@@ -512,3 +512,53 @@ capacity. Area is standard-cell area without macros.
      - n/a
      - n/a
      - :doc:`V3-clear-on-read`
+   * - SO21
+     - engine (release 1.2)
+     - whole sign-off by ``make signoff``, PASS
+     - +0.295
+     - 0
+     - +0.088
+     - n/a
+     - 0
+     - 1,043,810
+     - :doc:`SO21-release-1.2`
+   * - SO22
+     - top (release 1.2)
+     - whole sign-off by ``make signoff``, OPEN (goal die_area_um2)
+     - +0.146
+     - 0
+     - +0.076
+     - n/a
+     - 0
+     - 341,922
+     - :doc:`SO21-release-1.2`
+   * - F4
+     - both (release 1.2)
+     - own checks, flat (func slow / fast)
+     - +0.195 / +1.640
+     - 0
+     - +0.070
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`SO21-release-1.2`
+   * - SO23
+     - engine (release 1.2)
+     - release run, PASS
+     - +0.295
+     - 0
+     - +0.088
+     - n/a
+     - 0
+     - 1,043,810
+     - :doc:`SO21-release-1.2`
+   * - SO24
+     - top (release 1.2)
+     - release run, FAIL (goal die_area_um2 alone)
+     - +0.146
+     - 0
+     - +0.076
+     - n/a
+     - 0
+     - 341,922
+     - :doc:`SO21-release-1.2`
