@@ -10,13 +10,16 @@ the payload leaves at the west end of the long leg, toward the packet
 processor. The block runs on one supply pair, VDD and VSS, which you connect on
 TopMetal2.
 
-The hand-off layout is release 1.1: layout L13 of release 1.0 with a
-functional patch of the top's registers and spare cells in both levels (run
-P1). The patch moved no cell and no wire of L13, so the outline, pins, grid
-and clock figures of L13 stand, and each figure here names the run that
-measured it. The record of each run is in ``runs/``. The block is not signed
-off. The engine's whole sign-off of release 1.1 gave SIGNOFF PASS (SO19). The
-top's (SO20) gave SIGNOFF OPEN, with the outline goal as its only open item.
+The hand-off layout is release 1.2: layout L13 of release 1.0 with a
+functional patch of the top's registers and spare cells in both levels
+(release 1.1, run P1), and a respin of the top in the metal and via layers
+alone that adds clear on read of the error counters (run P2). Neither moved a
+cell or a wire of L13 outside the nets that they changed, so the outline,
+pins, grid and clock figures of L13 stand, and each figure here names the
+run that measured it. The record of each run is in ``runs/``. The block is
+not signed off. The engine's whole sign-off of release 1.2 gave SIGNOFF PASS
+(SO21). The top's (SO22) gave SIGNOFF OPEN, with the outline goal as its only
+open item.
 The section `What was not checked`_ lists every open item that concerns you.
 
 Outline
@@ -192,24 +195,27 @@ the ``ring_clk`` arrival.
 
 The figures below are from the two-level clock report of the hand-off
 (``clock_slow.rpt`` and ``clock_fast.rpt``), which times both levels flat on
-the hand-off SPEF (F3). Every row of the report is met at both corners.
+the hand-off SPEF (F4, release 1.2). Every row of the report is met at both
+corners. The top's latest sink is the CONTROL[2] flip-flop of release 1.2
+(``spare_c08_dff1``), at 2.240 ns at the slow corner and 1.014 ns at the
+fast one.
 
 =============================================  =========  =========  ===============
 Figure                                         Slow       Fast       Run
 =============================================  =========  =========  ===============
-mean ``core_clk`` arrival, top's flip-flops    2.199 ns   0.994 ns   F3
-``core_clk`` at the engines' clock ports       0.700 to   0.318 to   F3
+mean ``core_clk`` arrival, top's flip-flops    2.199 ns   0.994 ns   F4
+``core_clk`` at the engines' clock ports       0.700 to   0.318 to   F4
 (early to late)                                0.859 ns   0.376 ns
-spread of the mean port arrivals               0.065 ns   0.013 ns   F3
-``core_clk`` insertion, latest sink            2.464 ns   1.093 ns   F3
+spread of the mean port arrivals               0.065 ns   0.013 ns   F4
+``core_clk`` insertion, latest sink            2.464 ns   1.093 ns   F4
 (limit 5.1 ns)
-``core_clk`` skew over all 33,648 flip-flops   0.318 ns   0.122 ns   F3
+``core_clk`` skew over all 33,649 flip-flops   0.318 ns   0.122 ns   F4
 and SRAM clock pins (limit 0.7 ns)
-spread within the top (share 0.25 ns)          0.084 ns   0.059 ns   F3
-spread within each engine (share 0.25 ns)      0.150 ns   0.079 ns   F3
-engines against each other and the top         0.046 ns   0.011 ns   F3
+spread within the top (share 0.25 ns)          0.097 ns   0.066 ns   F4
+spread within each engine (share 0.25 ns)      0.150 ns   0.079 ns   F4
+engines against each other and the top         0.046 ns   0.011 ns   F4
 (share 0.10 ns)
-SRAM clock ahead of its registers              0.126 to   0.052 to   F3
+SRAM clock ahead of its registers              0.126 to   0.052 to   F4
 (0 to 0.3 ns)                                  0.189 ns   0.080 ns
 =============================================  =========  =========  ===============
 
@@ -222,7 +228,7 @@ Engine port budgets
 The hand-off's budget tables (``port_budgets_slow.txt`` and
 ``port_budgets_fast.txt``) split each engine port's path between the engine
 and the top, and measure each side on flat timing of both levels of release
-1.1. Each port is judged in the mode in which it carries data, and each row
+1.2. Each port is judged in the mode in which it carries data, and each row
 of the tables names that mode. The dispatch, result and ring ports are judged
 in functional mode. The scan ports (``scan_in`` and ``scan_out``) are judged
 in scan shift, the only mode in which they shift, against the engine's scan
@@ -239,13 +245,13 @@ at the engine's pin that the engine's constraints allow. For an output it is
 the earliest time at which the top may require the data at the pin. A margin
 is positive where the layout keeps within the budget, and the table gives the
 worst of the four engines. Every minimum budget is 0 ns. The figures are from
-the budget step alone, run on the patched sets of build b14.
+``make handoff`` on release 1.2's sets of build b21 (runs SO21 to SO24).
 
 ====================  =====  =========  ==========  =====  ===========  ======================  ==================
 Port group            Dir    Clock      Mode        Bits   Max budget   Late margin,            Early margin,
                                                                         slow / fast             slow / fast
 ====================  =====  =========  ==========  =====  ===========  ======================  ==================
-``disp_data``         in     core_clk   func        64     5.0 ns       2.131 / 3.844           0.823 / 0.338
+``disp_data``         in     core_clk   func        64     5.0 ns       2.130 / 3.844           0.824 / 0.338
 ``disp_last``         in     core_clk   func        1      5.0 ns       2.909 / 4.094           1.272 / 0.490
 ``disp_valid``        in     core_clk   func        1      5.0 ns       3.210 / 4.243           0.230 / 0.106
 ``res_ready``         in     core_clk   func        1      5.0 ns       2.987 / 4.162           0.248 / 0.114
@@ -258,19 +264,31 @@ Port group            Dir    Clock      Mode        Bits   Max budget   Late mar
 ``res_valid``         out    core_clk   func        1      2.81 ns      3.223 / 4.157           0.245 / 0.081
 ``ring_out_data``     out    ring_clk   func        8      22.0 ns      15.814 / 16.976         0.409 / 0.132
 ``ring_out_valid``    out    ring_clk   func        1      22.0 ns      16.173 / 17.123         0.412 / 0.132
-``scan_in``           in     core_clk   scan_shift  4      5.0 ns       **-1.066 / -0.482**     0.123 / 0.054
+``scan_in``           in     core_clk   scan_shift  4      5.0 ns       **-1.059 / -0.477**     0.130 / 0.060
 ``scan_in``           in     ring_clk   scan_shift  1      5.0 ns       **-1.324 / -0.574**     0.387 / 0.147
-``scan_out``          out    core_clk   scan_shift  4      20.0 ns      **-1.582 / -0.791**     **0.135 / -0.003**
+``scan_out``          out    core_clk   scan_shift  4      20.0 ns      **-1.576 / -0.794**     0.282 / 0.002
 ``scan_out``          out    ring_clk   scan_shift  1      20.0 ns      **-1.454 / -0.749**     0.238 / 0.061
 ====================  =====  =========  ==========  =====  ===========  ======================  ==================
 
-The scan ports miss their scan shift budgets at both corners, by the same
-margins as they missed their functional ones. The top's scan shift
-constraints give its scan pins 5 ns of external delay, which is the whole top
-share of these paths in either mode, so the wire from the pin to each engine
-has no share left, and ``scan_out`` keeps 0.003 ns less than its early budget
-at the fast corner. The paths through these ports are timed flat and pass in
-both modes (F3), so the miss lies in the split of the budget. The dispatch,
+The scan ports miss their late scan shift budgets at both corners, by up to
+1.576 ns. The top's scan shift constraints give its scan pins 5 ns of
+external delay, which is the whole top share of these paths in either mode,
+so the wire from the pin to each engine has no share left. The paths through
+these ports are timed flat and pass in both modes (F4), so the miss lies in
+the split of the budget.
+
+The core_clk scan rows moved by up to 0.147 ns from release 1.1's (the same
+step on release 1.1's sets of build b21 gave -1.582 / -0.791 ns late and
+0.135 / -0.003 ns early at ``scan_out``), although the respin touched none of
+these paths. The flat session's constraints count the ports' external delays
+from a register at the mean ``core_clk`` arrival over both levels (the
+sign-off's ``at_mean_arrival``), and with the CONTROL[2] flip-flop as a new
+sink that reference moved from a flip-flop of engine 0's window buffer to
+``u_engine1/u_ring_node.ack`` (the paths' reports, build b21). That register's clock path
+shares more of the tree with the ports' paths, so the clock reconvergence
+credit of the ``scan_out`` path of engine 1 rose from 0.028 to 0.168 ns at the
+slow corner. ``scan_out``'s early margin at the fast corner, -0.003 ns in
+release 1.1, is now +0.002 ns for this reason alone. The dispatch,
 result and ring ports keep within their budgets at both corners, with at
 least 0.029 ns of early margin. The reference arrivals below are the same in
 both modes.
@@ -391,6 +409,10 @@ are 1, both clocks run at 25 ns (40 MHz), every port has 5 ns of input or
 output delay, and the SRAM enables are held off. Every flip-flop but the
 spares is a scan flip-flop, and no chain mixes clocks. The spare flip-flops,
 72 in each engine and 24 in the top, are on no chain (see `Spare cells`_).
+One of the top's, ``spare_c08_dff1``, holds CONTROL[2] from release 1.2: it
+is the one functional flip-flop outside the chains, so scan can neither set
+nor observe the clear-on-read bit, and faults on it and on the clear and
+read gates that it feeds are outside the scan test (DR-47).
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, both on the notch edge.
 The lengths are from the layout's chain reports
@@ -408,7 +430,7 @@ Chains                      Clock      Through                 Length      Flip-
 
 ``scripts/scan_shift.py`` shifted through all 23 chains of the routed
 netlist, and through the 5 chains of one engine alone, in simulation with no
-wrong bit (F3). Only shift is constrained. Capture with ``scan_en`` at 0 and
+wrong bit (F4). Only shift is constrained. Capture with ``scan_en`` at 0 and
 ``test_mode`` at 1 is not timed, and no test patterns were made.
 
 The SRAM wrappers (``rtl/common/tdec_sram_*.sv``) tie off the macros' test and
@@ -447,9 +469,9 @@ Release 1.1 adds spare cells to both levels for a later fix in metal alone.
 A cluster holds two NAND2, a NAND3, two NOR2, a NOR3, an AOI21, an OAI21, an
 AOI22, two inverters, two buffers, a two-input multiplexer and two
 flip-flops with reset (``sg13g2_dfrbpq_1``), with every input tied low
-through five tie cells, and its outputs open. The flip-flops sit in reset
-with their clocks held low, take no part in scan and appear in no timing
-view. Instance names are ``spare_CLUSTER_CELL`` (such as ``spare_c07_mux20``)
+through five tie cells, and its outputs open. The unused flip-flops sit in
+reset with their clocks held low, take no part in scan and appear in no
+timing view. Instance names are ``spare_CLUSTER_CELL`` (such as ``spare_c07_mux20``)
 and tie nets ``spare_CLUSTER_tieN_low``. *Thuban-TDEC design
 specification*, section Release 1.1, gives the derivation and the layers
 that a metal-only fix may touch: Metal1 to TopMetal2 and their vias, with
@@ -524,6 +546,13 @@ c10       2,794.6 to 2,823.8      1,478.0 to 1,496.9      logic bin 4,2
 c11       2,786.4 to 2,805.1      1,277.6 to 1,300.3      logic bin 5,2
 ========  ======================  ======================  ==========================
 
+Release 1.2 uses six of the top's spares, in clusters c08 and c09:
+``spare_c08_dff1`` (CONTROL[2]), ``spare_c08_mux20``, ``spare_c08_nand30``,
+``spare_c08_nand20``, ``spare_c09_oai210`` and ``spare_c09_inv1``. Their tie
+inputs are cut and they are wired into the register block in metal; the
+others stay tied. The engines' spares are all unused. *Thuban-TDEC design
+specification*, section Release 1.2, gives the mapping.
+
 Keep-outs
 ---------
 
@@ -538,33 +567,33 @@ wires to them cross the notch edge on Metal3.
 Hand-off files
 --------------
 
-``make handoff`` collects the views of a build's final sets (the patch
-stage's) into one folder
-(``$(BUILD)/handoff`` by default, or ``HANDOFF_DIR``) with a manifest,
+``make handoff`` collects the views of a build's final sets of ``RELEASE``
+(for release 1.2 the engine's patch set and the top's respin set) into one
+folder (``$(BUILD)/handoff`` by default, or ``HANDOFF_DIR``) with a manifest,
 ``manifest.tsv``, that names for each file its size, its checksum, the build
 it came from, the commit and the command that made it (``flow/handoff.mk``
-and ``flow/handoff/``). The views of release 1.1 were made by ``make
-handoff`` in the clean checkout of commit ``e0da5c7`` in which ``make
-signoff`` had built build b15, at 4 layout threads, and the manifest check
+and ``flow/handoff/``). The views of release 1.2 were made by ``make
+handoff`` in the clean checkout of commit ``f0625cb`` in which ``make
+signoff`` had built build b21, at 4 layout threads, and the manifest check
 passed with 30 views.
 
 ===================================  ===============================================  ==============================================================
 View                                 Files                                            How it is made
 ===================================  ===============================================  ==============================================================
 GDS of the engine                    ``tdec_engine.gds``                              copied from the engine's patch stage
-GDS of the top, merged               ``tdec_top.gds``                                 copied from the top's patch stage, which merges the four engines'
+GDS of the top, merged               ``tdec_top.gds``                                 copied from the top's respin stage, which merges the four engines'
                                                                                       and the SRAMs' GDS into it (``flow/finish/merge_gds.py``)
 LEF of the engine                    ``tdec_engine.lef``                              copied from the patched engine's abstract (``abstract_patch``)
-LEF of the subsystem                 ``tdec_top.lef``                                 ``flow/handoff/lef.tcl`` on the top's patched database: the L, the
+LEF of the subsystem                 ``tdec_top.lef``                                 ``flow/handoff/lef.tcl`` on the top's final database: the L, the
                                                                                       pins and the blockages by layer
 Liberty of the engine                ``tdec_engine_slow.lib``, ``_typ``, ``_fast``    copied from the patched engine's abstract, one session a corner
 Liberty of the subsystem             ``tdec_top_slow.lib``, ``_typ``, ``_fast``       ``flow/handoff/liberty.tcl``, one session a corner on the top's
-                                                                                      patched database, with the engine's view and the top's SPEF of
+                                                                                      final database, with the engine's view and the top's SPEF of
                                                                                       that corner
-netlists of each level               ``LEVEL.v``, ``LEVEL_power.v``                   copied from the patch stage of each level
-flat netlist                         ``tdec_top_flat.v``, ``tdec_top_flat_power.v``   ``flow/handoff/netlist.tcl``: the top's patched netlist with the
+netlists of each level               ``LEVEL.v``, ``LEVEL_power.v``                   copied from the final stage of each level
+flat netlist                         ``tdec_top_flat.v``, ``tdec_top_flat_power.v``   ``flow/handoff/netlist.tcl``: the top's final netlist with the
                                                                                       engine module once, without and with supply pins
-SPEF of each level                   ``LEVEL_slow.spef``, ``LEVEL_fast.spef``         copied from the patch stage of each level, one nominal extraction
+SPEF of each level                   ``LEVEL_slow.spef``, ``LEVEL_fast.spef``         copied from the final stage of each level, one nominal extraction
                                                                                       in both
 SDC of each level and mode           ``LEVEL_func.sdc``, ``LEVEL_scan_shift.sdc``     ``flow/handoff/sdc.tcl``, written from ``constraints/`` in a
                                                                                       session of each mode
@@ -585,19 +614,21 @@ and SPEF above and each engine's SPEF read at its instance, as
 What was not checked
 --------------------
 
-- The top's whole sign-off of release 1.1 (SO20) gave SIGNOFF OPEN: 30
-  checks passed, DRC, LVS, levels and the frozen check against L13 included,
-  and the outline goal is open. The engine's run (SO19) gave SIGNOFF PASS.
-  Both levels' DRC and LVS take the kit's SRAMs for black boxes, and the
-  top's take each engine for the black box that passed in SO19; the space
-  between neighbouring SRAMs is checked by ``scripts/sram_gaps.py`` on the
-  engine's GDS (F3).
+- The top's whole sign-off of release 1.2 (SO22) gave SIGNOFF OPEN: 30
+  checks passed, DRC, LVS, levels and the frozen check against release 1.1's
+  top (base layers included) among them, and the outline goal is open. The
+  engine's run (SO21) gave SIGNOFF PASS. Both levels' DRC and LVS take the
+  kit's SRAMs for black boxes, and the top's take each engine for the black
+  box that passed in SO21; the space between neighbouring SRAMs is checked by
+  ``scripts/sram_gaps.py`` on the engine's GDS (F4).
 - No drop was computed from your grid, and current density was not judged.
-- The engines' scan ports miss their scan shift port budgets by up to
-  1.582 ns at the slow corner, while flat timing through them passes in both
-  modes (F3).
+- The engines' scan ports miss their late scan shift port budgets by up to
+  1.576 ns at the slow corner, while flat timing through them passes in both
+  modes (F4).
+- CONTROL[2] (``spare_c08_dff1``) is on no scan chain, so scan does not test
+  it or the gates that it feeds (DR-47).
 - The hand-off SPEF carries one nominal extraction at both corners, and flat
-  timing of release 1.1 on the sign-off's own extraction was not run. On L8 that
+  timing of release 1.2 on the sign-off's own extraction was not run. On L8 that
   extraction took 0.106 ns off the flat setup slack and 0.074 ns off the hold
   slack (F1).
 - The typical corner, crosstalk, pulse width and scan capture were not timed

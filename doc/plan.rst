@@ -680,7 +680,8 @@ adds, removes, resizes and moves. ``make signoff`` signs off the release that ``
 the latest one (``release_1_2``) by default. ``make signoff RELEASE=release_1_1`` and
 ``RELEASE=release_1_0`` sign off the earlier ones from the same checkout.
 
-The reorganized repository rebuilds both earlier releases bit for bit (build b14, run P2):
+The reorganized repository rebuilds both earlier releases bit for bit (build b14, run P2, and again
+from empty folders in builds b20 and b21, run SO21):
 
 =================================  ==================  ===============================
 File                               SHA-256, first 16   Same as
@@ -876,7 +877,9 @@ that drove ``answer_data[2]`` is left without a load, since a metal-only change 
 The flip-flop takes its clock from the nearest leaf of the core clock tree with room under the
 fanout limit of 8 (``clknet_leaf_305_core_clk``, 7 loads before, 121 um away), and its reset from a
 reset net of ``u_regs`` with room (``net3408``). It is no scan cell, so CONTROL[2] sits on no scan
-chain.
+chain. The two-level clock report counts it among the top's sinks: it is the top's latest, at 2.240
+ns at the slow corner and 1.014 ns at the fast one, and the top's spread rises from 0.084 to 0.097 ns
+against its share of 0.25 ns (run F4).
 
 ====================================  =======  ===========  ==========
 Net                                   Pins     Before (um)  After (um)

@@ -8,6 +8,74 @@ the burst demodulator. It goes to chip integration as one hard block,
 ``tdec_engine``. *Thuban-TDEC integration notes* describe its outline, pins,
 clocks, power, test and spare cells for your chip.
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``86c629c``, which records the figures of its whole
+sign-off runs; the commits after it change documents, run records and the rows
+of release 1.0 in ``runs/signoff.csv`` alone. Its build inputs are those of
+commit ``f0625cb``, on which ``make signoff`` ran end to end from an empty
+build folder (runs SO21, SO22 and F4), the release runs were made (SO23 and
+SO24), and ``make handoff`` built the views (manifest PASS, 30 views). It is
+release 1.1 with a metal-only respin of the routed top, made by the respin
+stage (``flow/respin/``) with the release's own script
+``eco/release_1_2/layout.tcl`` (run P2). The engine is release 1.1's, the same
+file.
+
+============  ============================================  ============================================
+Level         Whole run of ``make signoff``                 Release run (``signoff run --release``)
+============  ============================================  ============================================
+tdec_engine   SIGNOFF PASS (SO21)                           SIGNOFF PASS (SO23)
+tdec_top      SIGNOFF OPEN, on the outline goal alone       SIGNOFF FAIL, on the outline goal alone
+              (SO22)                                        (SO24)
+============  ============================================  ============================================
+
+The release run bars every open item, so the top's outline goal fails it, as
+at release 1.0.
+
+What changed from release 1.1:
+
+- CONTROL[2], clear on read, RW, 0 after a core reset and kept through a
+  ring reset. At 1 a ring read of CRC_FAILURES or DISCARDED returns the count
+  and clears the counter in the same access, and the event of that cycle is
+  kept. At 0 the counters behave as in release 1.1, and a read never clears
+  BURSTS_IN or BURSTS_OUT. The top's ID reads 0x7DEC0102; the engine's logic
+  and ID do not change. *Thuban-TDEC interface*, section Top registers, gives
+  the counter table with its read rows, the counting edges of the four
+  counters (DR-33, closed) and what a refused or lost clearing read does, and
+  ``doc/design_review.rst`` (DR-36 to DR-47) the review of the change.
+- The change is built from six spare cells of release 1.1 at the top, of
+  clusters c08 and c09: ``spare_c08_dff1`` holds CONTROL[2] (clock from
+  ``clknet_leaf_305_core_clk``, 8 loads with it), ``spare_c08_mux20`` loads
+  it, ``spare_c09_oai210`` and ``spare_c09_inv1`` make the clearing strobe,
+  and ``spare_c08_nand30`` and ``spare_c08_nand20`` bring the bit into the
+  answer. Ten base pins are rewired; release 1.1's OR gate on answer bit 0
+  moves to bit 1, which turns the ID's revision to 0x02 with no cell.
+  *Thuban-TDEC design specification*, section Release 1.2, gives the mapping
+  and the length of every new wire.
+- The DEF comparison of release 1.1's and 1.2's tops counts 0 cells added,
+  removed, resized or moved, fill included, 6 nets added, 19 base nets
+  reconnected and so rerouted, and no other net with a changed wire. The GDS
+  comparison finds the nine base layers of the top's stream (Activ, GatPoly,
+  Cont, pSD, DigiBnd, SRAM, NWell, Recog.diode and prBoundary) unchanged in
+  all 261 cells, and changes on Metal2 to Metal5 of ``tdec_top`` alone. The
+  engine's GDS is release 1.1's file, SHA-256
+  ``231c5b5851ca3cfc7b523facfe50fef24d5cf7b2959d9c925cf7b7cde3430890``.
+- The equivalence step proves the respun top equal to the release 1.2 RTL,
+  and release 1.1's top equal to its own RTL and unequal to release 1.2's,
+  with the failing registers within those that the change touches (the two
+  error counters, CONTROL[2] and answer bits 0 to 2); the checker names
+  ``u_ring_node.answer_data[0]`` and ``[1]`` (``make equivalence-top
+  equivalence-top-base``).
+- Tests, in the test patch ``eco/release_1_2/tb.patch`` (run V3): the top
+  bench's runs ``clear_on_read`` (the read rows of the counter table below
+  the maximum, CONTROL[2] across both resets, a refused read) and
+  ``clear_sweep`` (a clearing write and a clearing read stepped across a CRC
+  failure one edge at a time) join the sign-off's bench, whose coverage now
+  reaches the clearing write of CRC_FAILURES with its event; the limit runs
+  gain clearing reads at 0xFFFFFFFF; the counter proof gains the read rows
+  and CONTROL[2] (53 properties).
+
 Release 1.1
 -----------
 
@@ -90,10 +158,13 @@ build, the commit and the command of every file.
        two-level clock report at both corners, and ``manifest.tsv``
    * - RTL
      - ``rtl/common``, ``rtl/engine``, ``rtl/top``, with the file lists in
-       ``designs/``, and ``rtl/release_1_0`` with the release 1.0 copy of the
-       top's registers, from which the layout's base is synthesized
+       ``designs/``: the frozen design of release 1.0
      - the engine, the top and the wrappers of the SRAMs, clock gates and
        synchronizers
+   * - ECOs
+     - ``eco/release_1_1/``, ``eco/release_1_2/``
+     - each later release's RTL patch and test patch (unified diffs against
+       the release before it) and its layout script
    * - Constraints
      - ``constraints/``
      - each level in each mode, the shared environment and the clock-domain
@@ -101,16 +172,17 @@ build, the commit and the command of every file.
    * - Flow
      - ``Makefile``, ``flow/``, ``scripts/``, ``tools/``
      - synthesis, floorplan, power grid, placement, clock tree, routing, ECO,
-       patch and hand-off stages, the own checks, and the tool commands with
-       their versions (``tools/README.rst``)
+       patch, respin and hand-off stages, the own checks, and the tool
+       commands with their versions (``tools/README.rst``)
    * - Sign-off configuration
      - ``signoff/``
-     - each level's configuration and locked limits, and ``signoff/pending``
-       with every open miss
+     - each level's configuration of each release and the locked limits,
+       and ``signoff/pending`` with every open miss
    * - Verification
      - ``tb/``, ``model/``, ``tests/``
-     - the testbenches, the reference model, its test cases, and the bad
-       inputs on which every own check must fail
+     - the testbenches and the counter proof of the frozen design, the
+       reference model, its test cases, and the bad inputs on which every
+       own check must fail
    * - Documents
      - ``doc/``, ``runs/``
      - the specification, the interface, the design review, the integration
@@ -122,13 +194,32 @@ Rebuilding
 You need the tools that ``README.rst`` names, the IHP SG13G2 PDK under
 ``$PDK_ROOT`` and the machine's ``signoff`` command. From a clean checkout of
 the release commit, with ``build/`` as the output folder unless you set
-``BUILD``, the same commands build either release. At release 1.1 they lay
-out the base of release 1.0 from ``rtl/release_1_0/tdec_regs.sv`` and then
-run the patch stage, so ``make pnr-patch`` gives the set of release 1.1 and
-``make pnr-eco`` that of release 1.0. A checkout of ``65ef68c`` builds
-release 1.0 alone, as before: ``make pnr-eco`` in a clean checkout of it gave
-the DEFs of L13 byte for byte (engine ``a6075430446256bf``, top
-``62c196dbeb5de4ba``, the first 16 digits of their SHA-256) in 9.5 minutes.
+``BUILD``, one checkout builds all three releases. ``rtl/``, ``tb/`` and
+the layout flow build release 1.0's database. For each later release, make
+copies the sources to ``build/src/RELEASE/`` and applies the patches of
+``eco/`` in release order, with no fuzz or offset (``make release-trees``);
+a patch that no longer applies stops the build. The release's synthesis,
+benches, proofs, equivalence and sign-off read that copy.
+
+``RELEASE`` (``release_1_0``, ``release_1_1`` or ``release_1_2``, the
+latest by default) chooses the release that ``make signoff``, ``make
+checks``, ``make pictures`` and ``make handoff`` take, with its sets and its
+sign-off configurations:
+
+=========  ===========================  ============  ============  ============================================
+Release    Layout target                Engine set    Top set       Configurations in ``signoff/``
+=========  ===========================  ============  ============  ============================================
+1.0        ``make pnr-eco``             ``eco``       ``eco``       ``tdec_engine.toml``, ``tdec_top.toml``
+1.1        ``make pnr-patch``           ``patch``     ``patch``     ``tdec_engine_1_1.toml``, ``tdec_top_1_1.toml``
+1.2        ``make pnr-respin``          ``patch``     ``respin``    ``tdec_engine_1_2.toml``, ``tdec_top_1_2.toml``
+=========  ===========================  ============  ============  ============================================
+
+Each layout target builds the stages before it, so ``make pnr-respin``
+builds release 1.0's and 1.1's sets on its way. In build b20 it rebuilt from
+an empty folder the ECO DEFs of L13 (engine ``a6075430446256bf``, top
+``62c196dbeb5de4ba``, the first 16 digits of their SHA-256) and the patched
+DEFs of P1 (engine ``c0fa278d5424f71c``, top ``771ea57b10f8e953``) byte for
+byte, and the respin of P2.
 
 .. list-table::
    :header-rows: 1
@@ -138,36 +229,41 @@ the DEFs of L13 byte for byte (engine ``a6075430446256bf``, top
      - Result
    * - ``make synth``
      - synthesizes the engine, lays it out to its ECO stage for the timing
-       view that the top reads, and synthesizes the top
-   * - ``make pnr-eco``
-     - lays out both levels to the routed ECO set, with the route check
-       (release 1.0's final set)
-   * - ``make pnr-patch``
-     - adds the patch stage to both levels, with the route check and the DEF
-       comparison against the ECO set (release 1.1's final set)
+       view that the top reads, and synthesizes the top (release 1.0)
+   * - ``make release-trees``, ``make resynth-top``
+     - the source copy of each later release, and the top synthesized from
+       each, the reference of its ECO
+   * - ``make pnr-eco``, ``make pnr-patch``, ``make pnr-respin``
+     - the final sets of releases 1.0, 1.1 and 1.2, with the route checks,
+       the DEF comparisons and, for the respin, the GDS comparison
    * - ``make equivalence-engine equivalence-top equivalence-top-base``
-     - proves each final netlist equal to its RTL, and the top's base equal to
-       release 1.0's RTL and unequal to the changed RTL
+     - proves each final netlist of the latest release equal to its RTL, and
+       the previous release's top equal to its own RTL and unequal to the
+       latest at the changed registers
    * - ``make bench-limit prove-counters``
      - runs the two limit runs of the top bench with their counter presets,
-       and proves the counter table on the register block
+       and proves the counter table on the register block, on the latest
+       release's copy
    * - ``make handoff``
-     - writes the hand-off views and checks the manifest
+     - writes the hand-off views of ``RELEASE`` and checks the manifest
    * - ``make signoff``
-     - rebuilds every level from nothing, runs the whole sign-off of each
-       level and then the floorplan checks and the own checks
+     - rebuilds every level from nothing to the final sets of ``RELEASE``,
+       runs the whole sign-off of each level with that release's
+       configurations, and then the floorplan checks and the own checks
 
-The layout runs at a fixed thread count (``PNR_THREADS``, 7) so that a run
-repeats exactly. The hand-off steps only read and time finished databases and
-run at ``HANDOFF_THREADS`` (4). ``make signoff`` removes both levels from the
-build folder before it starts, so give it a folder of its own if you want to
-keep an earlier build.
+``make signoff RELEASE=release_1_1`` signs off release 1.1 from the same
+checkout, and ``RELEASE=release_1_0`` release 1.0. The layout runs at a
+fixed thread count (``PNR_THREADS``, 7) so that a run repeats exactly. The
+hand-off steps only read and time finished databases and run at
+``HANDOFF_THREADS`` (4). ``make signoff`` removes both levels from the build
+folder before it starts, so give it a folder of its own if you want to keep
+an earlier build.
 
 Known misses
 ------------
 
 The design is not signed off. ``signoff/pending`` lists every miss with its
-figure, in two rows with one cause:
+figure, in rows with one cause:
 
 .. list-table::
    :header-rows: 1
@@ -182,35 +278,55 @@ figure, in two rows with one cause:
        1.452 mm2, because its fixed storage and 48 ACS lanes take 2.1 times
        the 444,149 um2 that the outline leaves for its cells. Three attempts
        (runs S3 to S5) recovered at most 9.6% without cutting a requirement.
-   * - Die area goal of the top (``tdec_top:goals:die_area_um2``)
+   * - Die area goal of the top in each release's configuration
+       (``tdec_top:goals:die_area_um2``, ``tdec_top_1_1:...``,
+       ``tdec_top_1_2:...``)
      - 14,864,784 um2 (box 4,400.0 x 3,378.4 um, run L13) against
        9,333,334 um2
-     - the same cause as the outline
+     - the same cause as the outline; neither ECO changes the box
 
 These weaknesses fail no check and are not entries of ``signoff/pending``:
 
+- CONTROL[2] is held in a spare flip-flop (``spare_c08_dff1``), which is no
+  scan cell and stands on no scan chain, since every spare flip-flop of
+  release 1.1 is a plain one. Scan can neither set nor observe it, so faults
+  on the bit and on the clear and read gates that it feeds are outside the
+  scan test; it is the one functional flip-flop of the top outside the
+  chains (DR-47). The chains and their flush are those of release 1.1.
+- The respin leaves the inverter ``_18349_``, which drove answer bit 2 in
+  release 1.1, without a load: a metal-only change cannot remove a cell.
 - No run of the sign-off's bench reaches 0xFFFFFFFF, since that takes 2^32
   events. The limit runs preset the counters inside the design and therefore
   run apart (``make bench-limit``), and ``make prove-counters`` proves the
   counter table on the register block alone. The sign-off's coverage and
-  mutants do not count them, so a mutant of the full test would survive
-  there, and the clearing write of CRC_FAILURES with its event
-  (``rtl/top/tdec_regs.sv``, line 120) is listed as not reached (DR-35).
-- The specification gives the edge at which DISCARDED counts a beat, but not
-  the edges at which BURSTS_OUT and CRC_FAILURES count (DR-33).
+  mutants do not count them. Release 1.2's bench reaches the clearing write
+  of CRC_FAILURES with its event (run ``clear_sweep``); the frozen design's
+  bench, which the configurations of release 1.0 judge, still lists that line
+  as not reached.
+- Run V3 does not check at the ports that a refused read leaves the counters
+  as the specification gives (a refusal happens only around a core reset,
+  which clears them anyway), nor the bound of the counting edge of
+  CRC_FAILURES against the status beat at the payload output, and
+  ``clear_sweep`` assumes that a read and a write frame sent at the same
+  ``core_clk`` phase reach the registers at the same edge.
+- Review rows DR-37 to DR-39 of release 1.2 (a clearing read lost to a ring
+  reset, held for a stopped ``core_clk``, or met by a core reset) are
+  settled in the specification, but no bench run covers them.
 - Three spare cells of engine cluster c04 found a site clear of the base
   wires only up to 120 um from their cluster, which spreads c04 over
   89 x 151 um; c08 spans 30 x 79 um.
-
 - Mutant 28 of the top (an inverted bit of the input stage's span register
   at a burst's start) survives, and no test was found that reaches it
   (run V1). The other survivors of both levels are equivalent by reasoning,
   which V1 gives.
-- The engines' scan ports miss their functional port budgets in the
-  hand-off's budget tables, by up to 1.582 ns at the slow corner, and
-  ``scan_out`` keeps 0.003 ns less than its early budget at the fast corner,
-  because the top's 5 ns of external delay on its scan ports takes the whole
-  top share. Flat timing through these ports passes in both modes (F3).
+- The engines' scan ports miss their late scan shift budgets in the
+  hand-off's budget tables, by up to 1.576 ns at the slow corner (1.582 ns in
+  release 1.1), because the top's 5 ns of external delay on its scan ports
+  takes the whole top share. Flat timing through these ports passes in both
+  modes (F4). The core_clk scan rows moved by up to 0.147 ns from release
+  1.1's with no change to their paths, because the new CONTROL[2] sink moved
+  the register from which the flat session counts the ports' delays
+  (*Thuban-TDEC integration notes*, Engine port budgets).
 - The hand-off SPEF carries one nominal extraction at both corners, and the
   subsystem's Liberty rests on the engines' own views, so its figures are
   estimates.
