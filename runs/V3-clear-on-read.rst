@@ -75,9 +75,21 @@ BURSTS_OUT never clears), and CONTROL[2]'s reset, write, hold and read.
 ``tests/cases/counter_proof_bad`` fails it on release 1.1's block and on
 five bad blocks (``make checks-test``).
 
-Not checked: the refused read's "nothing cleared" at the ports, since a
-refusal happens only around a core reset, which clears CONTROL[2] and the
-counters too (the run checks the refused answer alone); the counting-edge
+Not checked: what a refused read leaves in the counters, since a refusal
+happens only around a core reset, which clears CONTROL[2] and the counters
+too (the run checks the refused answer alone; the specification now says
+that such a read may have made its access just before the reset, DR-39); the counting-edge
 bound of CRC_FAILURES against the status beat at the payload output; and
 the assumption of ``clear_sweep`` that a read and a write frame sent at the
 same ``core_clk`` phase reach the registers at the same edge.
+
+Repeated
+--------
+
+After the test patch was committed (``2d15200``), build b20 ran the same
+steps from an empty folder: ``make bench-limit`` passed with 94 and 358
+checks, ``make prove-counters`` proved the 53 properties in 3 s, and
+``tests/cases/counter_proof_bad`` gave 8 of 8 expected outcomes. ``make
+function`` passed the lock, design, bench, coverage and mutant checks of
+``signoff/tdec_engine.toml``, ``tdec_top.toml`` and ``tdec_top_1_2.toml``
+(16 of 16 bench items for release 1.2) in 9.7 minutes.
