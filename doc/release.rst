@@ -133,6 +133,10 @@ tdec_top      SIGNOFF OPEN (SO13)       SIGNOFF FAIL, on the outline goal alone,
 ============  ========================  ===========================================
 
 The release run bars every open item, so the top's outline goal fails it.
+From the reorganized repository, ``make signoff RELEASE=release_1_0`` signed
+release 1.0 off again in a clean checkout of commit ``86c629c`` (SO25:
+SIGNOFF PASS; SO26: SIGNOFF OPEN on the outline goal alone; F5), with the
+same figures as SO11 and SO13.
 
 Contents
 --------

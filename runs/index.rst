@@ -562,3 +562,33 @@ capacity. Area is standard-cell area without macros.
      - 0
      - 341,922
      - :doc:`SO21-release-1.2`
+   * - SO25
+     - engine (release 1.0, rebuilt)
+     - whole sign-off by ``make signoff RELEASE=release_1_0``, PASS
+     - +0.295
+     - 0
+     - +0.088
+     - n/a
+     - 0
+     - 1,033,424
+     - :doc:`SO25-release-1.0-rebuilt`
+   * - SO26
+     - top (release 1.0, rebuilt)
+     - whole sign-off by ``make signoff RELEASE=release_1_0``, OPEN (goal die_area_um2)
+     - +0.147
+     - 0
+     - +0.076
+     - n/a
+     - 0
+     - 337,435
+     - :doc:`SO25-release-1.0-rebuilt`
+   * - F5
+     - both (release 1.0, rebuilt)
+     - own checks, flat (func slow / fast)
+     - +0.200 / +1.638
+     - 0
+     - +0.070
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`SO25-release-1.0-rebuilt`
