@@ -45,3 +45,26 @@ proc write_stage {stage} {
     write_db $level_dir/$stage.odb
     puts [format "stage %s took %d s" $stage [expr {[clock seconds] - $stage_start}]]
 }
+
+# Write a level's set into dir: netlists, DEF, constraints, and the stream merged with the kit's cells and
+# SRAMs and, where given, the engine's stream
+proc write_level_set {dir engine_gds} {
+    global level kit srams platform flow_dir
+    write_verilog $dir/$level.v
+    write_verilog -include_pwr_gnd $dir/${level}_power.v
+    write_def $dir/$level.def
+    write_sdc $dir/$level.sdc
+    set streams [list $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
+    set lefs [list $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
+    foreach sram $srams {
+        lappend streams $kit/sg13g2_sram/gds/$sram.gds
+        lappend lefs $kit/sg13g2_sram/lef/$sram.lef
+    }
+    if {$engine_gds ne ""} {
+        lappend streams $engine_gds
+        lappend lefs $::env(ENGINE_ABSTRACT)/tdec_engine.lef
+    }
+    exec {*}$::env(PNR_PYTHON) $flow_dir/finish/merge_gds.py --def $dir/$level.def \
+        --out $dir/$level.gds --map $platform/sg13g2.map --lef {*}$lefs --gds {*}$streams \
+        >@ stdout 2>@ stderr
+}

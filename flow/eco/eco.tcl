@@ -147,22 +147,6 @@ report_checks -path_delay max -scenes shift_slow -group_path_count 5 -format end
 report_sram_clocks $level_dir/reports/eco_sram_clocks.rpt
 
 # Write the new final set
-write_verilog $eco_dir/$level.v
-write_verilog -include_pwr_gnd $eco_dir/${level}_power.v
-write_def $eco_dir/$level.def
-write_sdc $eco_dir/$level.sdc
-set streams [list $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
-set lefs [list $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
-foreach sram $srams {
-    lappend streams $kit/sg13g2_sram/gds/$sram.gds
-    lappend lefs $kit/sg13g2_sram/lef/$sram.lef
-}
-if {$level eq "tdec_top"} {
-    lappend streams $::env(ENGINE_GDS)
-    lappend lefs $::env(ENGINE_ABSTRACT)/tdec_engine.lef
-}
-exec {*}$::env(PNR_PYTHON) $flow_dir/finish/merge_gds.py --def $eco_dir/$level.def \
-    --out $eco_dir/$level.gds --map $platform/sg13g2.map --lef {*}$lefs --gds {*}$streams \
-    >@ stdout 2>@ stderr
+write_level_set $eco_dir [expr {$level eq "tdec_top" ? $::env(ENGINE_GDS) : ""}]
 
 write_stage eco

@@ -40,26 +40,6 @@ foreach net {VDD VSS} {
 source $flow_dir/finish/scan_chains.tcl
 
 # Write the hand-off views
-write_verilog $level_dir/final/$level.v
-write_verilog -include_pwr_gnd $level_dir/final/${level}_power.v
-write_def $level_dir/final/$level.def
-write_sdc $level_dir/final/$level.sdc
-
-# Stream out, cells, SRAMs and at the top the engine's own stream
-set streams [list $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
-foreach sram $srams {
-    lappend streams $kit/sg13g2_sram/gds/$sram.gds
-}
-set lefs [list $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
-foreach sram $srams {
-    lappend lefs $kit/sg13g2_sram/lef/$sram.lef
-}
-if {$level eq "tdec_top"} {
-    lappend streams $::env(ENGINE_GDS)
-    lappend lefs $::env(ENGINE_ABSTRACT)/tdec_engine.lef
-}
-exec {*}$::env(PNR_PYTHON) $flow_dir/finish/merge_gds.py --def $level_dir/final/$level.def \
-    --out $level_dir/final/$level.gds --map $platform/sg13g2.map --lef {*}$lefs --gds {*}$streams \
-    >@ stdout 2>@ stderr
+write_level_set $level_dir/final [expr {$level eq "tdec_top" ? $::env(ENGINE_GDS) : ""}]
 
 write_stage finish

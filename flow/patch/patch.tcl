@@ -266,23 +266,7 @@ if {[llength $patch_cells] > 0} {
 }
 
 # Write the patched set
-write_verilog $patch_dir/$level.v
-write_verilog -include_pwr_gnd $patch_dir/${level}_power.v
-write_def $patch_dir/$level.def
-write_sdc $patch_dir/$level.sdc
-set streams [list $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
-set lefs [list $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
-foreach sram $srams {
-    lappend streams $kit/sg13g2_sram/gds/$sram.gds
-    lappend lefs $kit/sg13g2_sram/lef/$sram.lef
-}
-if {$level eq "tdec_top"} {
-    lappend streams $::env(ENGINE_PATCH_GDS)
-    lappend lefs $::env(ENGINE_ABSTRACT)/tdec_engine.lef
-}
-exec {*}$::env(PNR_PYTHON) $flow_dir/finish/merge_gds.py --def $patch_dir/$level.def \
-    --out $patch_dir/$level.gds --map $platform/sg13g2.map --lef {*}$lefs --gds {*}$streams \
-    >@ stdout 2>@ stderr
+write_level_set $patch_dir [expr {$level eq "tdec_top" ? $::env(ENGINE_PATCH_GDS) : ""}]
 
 if {$on_keepout > 0 || [llength $unrouted] > 0} {
     error "patch: $on_keepout cells on a keep-out, [llength $unrouted] nets unrouted"

@@ -59,9 +59,10 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -start_incremental
 
 # Apply the release's change
-set respin_script [file dirname $flow_dir]/eco/release_1_2/layout.tcl
-puts "respin: applying [file tail [file dirname $respin_script]]/[file tail $respin_script]"
-source $respin_script
+foreach script $respin_scripts {
+    puts "respin: applying [file tail [file dirname $script]]/[file tail $script]"
+    source $script
+}
 
 # Stop on any cell that the change added, removed, resized or moved
 if {[cell_records $block] ne $cells_before} {
@@ -125,21 +126,7 @@ report_checks -path_delay min -corner fast -through $through -format full_clock_
     >> $level_dir/reports/respin_paths.rpt
 
 # Write the respun set
-write_verilog $respin_dir/$level.v
-write_verilog -include_pwr_gnd $respin_dir/${level}_power.v
-write_def $respin_dir/$level.def
-write_sdc $respin_dir/$level.sdc
-set streams [list $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
-set lefs [list $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef]
-foreach sram $srams {
-    lappend streams $kit/sg13g2_sram/gds/$sram.gds
-    lappend lefs $kit/sg13g2_sram/lef/$sram.lef
-}
-lappend streams $::env(ENGINE_PATCH_GDS)
-lappend lefs $::env(ENGINE_ABSTRACT)/tdec_engine.lef
-exec {*}$::env(PNR_PYTHON) $flow_dir/finish/merge_gds.py --def $respin_dir/$level.def \
-    --out $respin_dir/$level.gds --map $platform/sg13g2.map --lef {*}$lefs --gds {*}$streams \
-    >@ stdout 2>@ stderr
+write_level_set $respin_dir $::env(ENGINE_PATCH_GDS)
 
 if {[llength $unrouted] > 0} {
     error "respin: [llength $unrouted] nets unrouted"
