@@ -4,10 +4,13 @@ set -u
 cd "$(dirname "$0")/../../.."
 work=${WORK:-build/tests/counter_proof_bad}
 trees=${SRC:-build/src}
-changed=$trees/${LATEST:-release_1_2}/rtl/top/tdec_regs.sv
-props=$trees/${LATEST:-release_1_2}/tests/formal/tdec_regs_props.sv
+latest=${LATEST:-release_1_2}
+changed=$trees/$latest/rtl/top/tdec_regs.sv
+props=$trees/$latest/tests/formal/tdec_regs_props.sv
 previous=$trees/${PREVIOUS:-release_1_1}/rtl/top/tdec_regs.sv
-export PROVE_RELEASE=1.2
+# The release number as the Makefile's prove-counters gives it, release_1_2 -> 1.2
+latest_number=${latest#release_}
+export PROVE_RELEASE=${latest_number//_/.}
 passed=0
 failed=0
 
