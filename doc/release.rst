@@ -13,14 +13,16 @@ Release 1.2
 
 Release 1.2 is commit ``86c629c``, which records the figures of its whole
 sign-off runs; the commits after it change documents, run records and the rows
-of release 1.0 in ``runs/signoff.csv`` alone. Its build inputs are those of
-commit ``f0625cb``, on which ``make signoff`` ran end to end from an empty
-build folder (runs SO21, SO22 and F4), the release runs were made (SO23 and
-SO24), and ``make handoff`` built the views (manifest PASS, 30 views). It is
-release 1.1 with a metal-only respin of the routed top, made by the respin
-stage (``flow/respin/``) with the release's own script
-``eco/release_1_2/layout.tcl`` (run P2). The engine is release 1.1's, the same
-file.
+of release 1.0 in ``runs/signoff.csv``, share the stages' set writing in one
+procedure (``7bef623``) and let a test case take its release number from make;
+``make pnr-respin`` on the changed stages wrote every set byte for byte as
+before (build b20). Its build inputs are those of commit ``f0625cb``, on which
+``make signoff`` ran end to end from an empty build folder (runs SO21, SO22
+and F4), the release runs were made (SO23 and SO24), and ``make handoff``
+built the views (manifest PASS, 30 views). It is release 1.1 with a metal-only
+respin of the routed top, made by the respin stage (``flow/respin/``) with the
+release's own script ``eco/release_1_2/layout.tcl`` (run P2). The engine is
+release 1.1's, the same file.
 
 ============  ============================================  ============================================
 Level         Whole run of ``make signoff``                 Release run (``signoff run --release``)

@@ -88,3 +88,17 @@ flip-flop spread rises from 0.084 to 0.097 ns against 0.25 ns.
 
 Not checked here: the sign-off of the respun top, which ``make signoff``
 runs on a clean build (runs SO21 and SO22).
+
+Repeated after the stages' shared set writing
+---------------------------------------------
+
+Commit ``7bef623`` moved the writing of each stage's set (netlists, DEF,
+SDC, merged stream) into one procedure of ``flow/common/stage.tcl`` and the
+respin's release script into ``flow/respin/tdec_top.tcl``. ``make
+pnr-respin`` in build b20 ran every stage of both levels again in 4.7
+minutes and wrote the same files: ECO DEFs ``a6075430446256bf`` and
+``62c196dbeb5de4ba``, patch DEFs ``c0fa278d5424f71c`` and
+``771ea57b10f8e953``, patch GDS ``231c5b5851ca3cfc`` and
+``0f1b0606be224c98``, respin DEF, GDS and netlist ``69da46e80412c5b8``,
+``df137ca285aaa866`` and ``628a97a63e2e9346``, with the same route check,
+DEF comparison and GDS comparison.
