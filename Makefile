@@ -25,43 +25,16 @@ design_files = $(wildcard $(shell $(PYTHON) -c 'import json; print(" ".join(json
 RTL_tdec_engine := $(call design_files,tdec_engine)
 RTL_tdec_top := $(call design_files,tdec_top)
 
-# Releases
-# Release 1.0 is the frozen design: rtl/, tb/ and the layout flow build its database. Each later release
-# is an ECO on the one before, kept in eco/RELEASE/ as an RTL patch, a test patch and a layout script.
-# make applies the patches in order to a copy in $(BUILD)/src/RELEASE/, which the release's synthesis,
-# benches, proofs, equivalence and sign-off read. RELEASE chooses the release that signoff, checks,
-# pictures and handoff take.
-ECO_RELEASES := release_1_1 release_1_2
-LATEST := $(lastword $(ECO_RELEASES))
-RELEASE ?= $(LATEST)
-PREVIOUS := $(word $(words $(wordlist 2,$(words $(ECO_RELEASES)),$(ECO_RELEASES))),$(ECO_RELEASES))
-ECO_CHAIN_release_1_1 := release_1_1
-ECO_CHAIN_release_1_2 := release_1_1 release_1_2
-SRC := $(BUILD)/src
-
-# Final set of each level, sign-off configuration and layout targets of each release
-SET_tdec_engine_release_1_0 := eco
-SET_tdec_top_release_1_0 := eco
-SET_tdec_engine_release_1_1 := patch
-SET_tdec_top_release_1_1 := patch
-SET_tdec_engine_release_1_2 := patch
-SET_tdec_top_release_1_2 := respin
-CONFIG_release_1_0 = signoff/$(1).toml
-CONFIG_release_1_1 = signoff/$(1)_1_1.toml
-CONFIG_release_1_2 = signoff/$(1)_1_2.toml
-release_set = $(SET_$(1)_$(2))
-release_config = $(call CONFIG_$(2),$(1))
-release_netlist = $(BUILD)/$(1)/$(call release_set,$(1),$(2))/$(1).v
-
-# Files of a level in a release's tree, read from its description when the recipe runs
-tree_files = $$($(PYTHON) scripts/release_tree.py --files $(SRC)/$(2)/designs/$(1).json)
+# Final set of each level
+# The timing ECO on the routed database writes the set that sign-off, checks, pictures and hand-off take.
+FINAL_SET := eco
 
 SDC_SHARED := constraints/environment.sdc constraints/crossings.sdc
 SIGNOFF_OUT := $(BUILD)/signoff
 comma := ,
 
 .DELETE_ON_ERROR:
-.PHONY: all cases synth-engine synth-top resynth-top release-trees equivalence-top-base synth bench function bench-limit \
+.PHONY: all cases synth-engine synth-top synth bench function bench-limit \
 	checks checks-test early equivalence-engine equivalence-top ci signoff pictures FORCE
 
 all: synth
@@ -109,43 +82,10 @@ synth-engine: $(BUILD)/tdec_engine/synth/tdec_engine.v
 synth-top: $(BUILD)/tdec_top/synth/tdec_top.v
 synth: synth-engine synth-top
 
-# Source tree of each ECO release
-# A patch that no longer applies stops the build.
-FROZEN_SOURCES = $(sort $(shell find rtl tb tests/formal designs -type f 2>/dev/null))
-
-define release_tree_rules
-$(SRC)/$(1).sha256: FORCE
-	$$(call stamp,$(FROZEN_SOURCES) scripts/release_tree.py $(foreach eco,$(ECO_CHAIN_$(1)),$(wildcard eco/$(eco)/*.patch)),$(ECO_CHAIN_$(1)))
-
-$(SRC)/$(1)/ready: $(SRC)/$(1).sha256
-	@$(PYTHON) scripts/release_tree.py $(SRC)/$(1) $(ECO_CHAIN_$(1))
-	@touch $$@
-
-# Synthesis of the release's top RTL, the reference of its ECO
-$(BUILD)/tdec_top/synth_$(1)/inputs.sha256: FORCE $(VIEW_tdec_top) $(SRC)/$(1).sha256
-	$$(call stamp,$(SRC)/$(1).sha256 $(SYNTHESIS_INPUTS) constraints/tdec_top_func.sdc $(SDC_SHARED) $(VIEW_tdec_top),$(SYNTHESIS_VERSION))
-
-$(BUILD)/tdec_top/synth_$(1)/tdec_top.v: $(BUILD)/tdec_top/synth_$(1)/inputs.sha256 $(SRC)/$(1)/ready
-	@echo "synthesis: tdec_top of $(1)"
-	@$(SYNTHESIZE) netlist tdec_top $$(@D) constraints/tdec_top_func.sdc $(VIEW_tdec_top) $$(call tree_files,tdec_top,$(1)) \
-		> $$(@D)/synthesis.log 2>&1 || { tail -30 $$(@D)/synthesis.log; exit 1; }
-	@cat $$(@D)/summary.txt
-
-release-tree-$(1): $(SRC)/$(1)/ready
-resynth-$(1): $(BUILD)/tdec_top/synth_$(1)/tdec_top.v
-.PHONY: release-tree-$(1) resynth-$(1)
-endef
-
-$(foreach release,$(ECO_RELEASES),$(eval $(call release_tree_rules,$(release))))
-
-release-trees: $(foreach release,$(ECO_RELEASES),release-tree-$(release))
-resynth-top: $(foreach release,$(ECO_RELEASES),resynth-$(release))
-
 # Function checks on the RTL
 # bench takes the quick checks; function adds coverage and mutants, which CI runs from the RTL freeze on.
-# They judge the frozen design and the latest release, whose engine is the frozen one. The runs go side
-# by side, each into its own folder.
-FUNCTION_CONFIGS = $(foreach level,$(LEVELS),signoff/$(level).toml) $(call release_config,tdec_top,$(LATEST))
+# The runs of the two levels go side by side, each into its own folder.
+FUNCTION_CONFIGS = $(foreach level,$(LEVELS),signoff/$(level).toml)
 
 define function_checks
 	@status=0; \
@@ -160,47 +100,42 @@ define function_checks
 	exit $$status
 endef
 
-bench: release-tree-$(LATEST)
+bench:
 	@mkdir -p $(SIGNOFF_OUT)
 	$(call function_checks,lock$(comma)design$(comma)bench,bench)
 
-function: release-tree-$(LATEST)
+function:
 	@mkdir -p $(SIGNOFF_OUT)
 	$(call function_checks,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,function)
 
 # Limit runs of the top testbench
 # They preset the counters near their maximum by a force inside the design, which the sign-off's bench
-# may not do, so they are built apart with the presets and run here, on the latest release's tree.
+# may not do, so they are built apart with the presets and run here.
 KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(foreach size,core_behavioral 512x64_c2 512x32_c2 64x64_c2,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_bm_bist.v)
 BENCH_LIMIT_RUNS = counter_limit counter_clear
 BENCH_LIMIT_OUT = $(BUILD)/bench_limit
-LIMIT_TREE = $(SRC)/$(LATEST)
-
-bench-limit: release-tree-$(LATEST)
+bench-limit:
 	@mkdir -p $(BENCH_LIMIT_OUT)
 	@status=0; \
 	for run in $(BENCH_LIMIT_RUNS); do \
 		log=$(BENCH_LIMIT_OUT)/$$run.log; \
-		echo "bench-limit: $$run on $(LIMIT_TREE)"; \
-		$(BENCH_LIMIT) +incdir+$(LIMIT_TREE)/tb $(KIT_MODELS) $(call tree_files,tdec_top,$(LATEST)) \
-			$(LIMIT_TREE)/tb/tdec_top_preset.sv $(LIMIT_TREE)/tb/tdec_top_tb.sv +test=$$run \
+		echo "bench-limit: $$run"; \
+		$(BENCH_LIMIT) $(KIT_MODELS) $(RTL_tdec_top) tb/tdec_top_preset.sv tb/tdec_top_tb.sv +test=$$run \
 			> $$log 2>&1 || status=1; \
 		tail -n 3 $$log; \
 		grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log || status=1; \
 	done; \
 	exit $$status
 
-# Counter proof of the top registers of the latest release
+# Counter proof of the top registers
 # No bench run can count up to 0xFFFFFFFF, so the counter table is proved on the register block.
 PROVE_COUNTERS_OUT = $(BUILD)/prove_counters
 
 .PHONY: prove-counters
-prove-counters: release-tree-$(LATEST)
+prove-counters:
 	@mkdir -p $(PROVE_COUNTERS_OUT)
-	@PROVE_RELEASE=$(subst _,.,$(LATEST:release_%=%)) bash scripts/prove_counters.sh \
-		$(SRC)/$(LATEST)/rtl/top/tdec_regs.sv $(PROVE_COUNTERS_OUT) \
-		$(SRC)/$(LATEST)/tests/formal/tdec_regs_props.sv 2>&1 \
+	@bash scripts/prove_counters.sh rtl/top/tdec_regs.sv $(PROVE_COUNTERS_OUT) tests/formal/tdec_regs_props.sv 2>&1 \
 		| tee $(PROVE_COUNTERS_OUT)/prove_counters.log; exit $${PIPESTATUS[0]}
 
 # Constraints and taps on the placed design, or on the netlist before placement
@@ -217,22 +152,16 @@ early:
 	done; \
 	exit $$status
 
-# Equivalence of the last netlist against the RTL
-# The engine is the frozen one in every release. The top's final netlist of the latest release is
-# proved against that release's RTL, with hints from its synthesis.
+# Equivalence of the last netlist against the RTL, with hints from its synthesis
 last_netlist = $(or $(wildcard $(FINAL_NETLIST_$(1))),$(BUILD)/$(1)/synth/$(1).v)
-REFERENCE_tdec_engine = $(BUILD)/tdec_engine/synth
-REFERENCE_tdec_top = $(BUILD)/tdec_top/synth_$(LATEST)
-EQUIVALENCE_RTL_tdec_engine = $(RTL_tdec_engine)
-EQUIVALENCE_RTL_tdec_top = $(call tree_files,tdec_top,$(LATEST))
 
 define equivalence_rules
 $(BUILD)/$(1)/equivalence.sha256: FORCE
-	$$(call stamp,$(call last_netlist,$(1)) $(RTL_$(1)) $(SRC)/$(LATEST).sha256 $(EQUIVALENCE_INPUTS),$(EQUIVALENCE_VERSION))
+	$$(call stamp,$(call last_netlist,$(1)) $(RTL_$(1)) $(EQUIVALENCE_INPUTS),$(EQUIVALENCE_VERSION))
 
-$(BUILD)/$(1)/equivalence.pass: $(REFERENCE_$(1))/$(1).v $(BUILD)/$(1)/equivalence.sha256
+$(BUILD)/$(1)/equivalence.pass: $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/equivalence.sha256
 	@rm -f $$@
-	@$(PROVE_EQUAL) $(1) $(call last_netlist,$(1)) $(REFERENCE_$(1))/stages $(BUILD)/$(1)/equivalence $$(EQUIVALENCE_RTL_$(1))
+	@$(PROVE_EQUAL) $(1) $(call last_netlist,$(1)) $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/equivalence $(RTL_$(1))
 	@touch $$@
 endef
 
@@ -241,34 +170,20 @@ $(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
 equivalence-engine: $(BUILD)/tdec_engine/equivalence.pass
 equivalence-top: $(BUILD)/tdec_top/equivalence.pass
 
-# The base of the latest ECO: the previous release's top, equal to its own RTL and unequal to the latest
-# RTL at the changed registers alone (the checker names the first failing register it finds)
-ECO_BASE_tdec_top = $(call release_netlist,tdec_top,$(PREVIOUS))
-CHANGED_REGISTERS_release_1_1 = u_regs.crc_failures[* u_regs.discarded[* u_ring_node.answer_data[0]*
-CHANGED_REGISTERS_release_1_2 = u_regs.crc_failures[* u_regs.discarded[* u_regs.clear_on_read* \
-	u_ring_node.answer_data[0]* u_ring_node.answer_data[1]* u_ring_node.answer_data[2]*
-
-equivalence-top-base: $(BUILD)/tdec_top/synth_$(PREVIOUS)/tdec_top.v $(BUILD)/tdec_top/synth_$(LATEST)/tdec_top.v
-	@$(PROVE_EQUAL) tdec_top $(ECO_BASE_tdec_top) $(BUILD)/tdec_top/synth_$(PREVIOUS)/stages \
-		$(BUILD)/tdec_top/equivalence_base_old $(call tree_files,tdec_top,$(PREVIOUS))
-	@EQUIVALENCE_EXPECT=different EQUIVALENCE_CHANGED='$(CHANGED_REGISTERS_$(LATEST))' \
-		$(PROVE_EQUAL) tdec_top $(ECO_BASE_tdec_top) $(BUILD)/tdec_top/synth_$(LATEST)/stages \
-		$(BUILD)/tdec_top/equivalence_base_new $(EQUIVALENCE_RTL_tdec_top)
-
 # Own checks of the targets that sign-off does not measure
-# They read the release's final sets: flat timing and the two-level clock report at both corners, hold
+# They read the final sets: flat timing and the two-level clock report at both corners, hold
 # buffers, channel widths, and a shift through every scan chain.
 SRAM_LEFS = $(foreach size,512x64 512x32 64x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
 OWN_OUT = $(BUILD)/checks
-OWN_ENGINE_SET = $(call release_set,tdec_engine,$(RELEASE))
-OWN_TOP_SET = $(call release_set,tdec_top,$(RELEASE))
+OWN_ENGINE_SET = $(FINAL_SET)
+OWN_TOP_SET = $(FINAL_SET)
 own_engine = $(BUILD)/tdec_engine/$(OWN_ENGINE_SET)
 own_top = $(BUILD)/tdec_top/$(OWN_TOP_SET)
-own_report = $(SIGNOFF_OUT)/$(basename $(notdir $(call release_config,$(1),$(RELEASE))))/report.json
+own_report = $(SIGNOFF_OUT)/$(1)/report.json
 
 checks:
 	@mkdir -p $(OWN_OUT)
-	@echo "checks: $(RELEASE), engine set $(OWN_ENGINE_SET), top set $(OWN_TOP_SET)"
+	@echo "checks: engine set $(OWN_ENGINE_SET), top set $(OWN_TOP_SET)"
 	@status=0; \
 	for corner in slow fast; do \
 		for run in flat_timing:func flat_timing:scan_shift clock_report:func; do \
@@ -292,7 +207,7 @@ checks:
 		--chains $(BUILD)/tdec_top/reports/scan_chains.txt --work $(OWN_OUT)/scan_top || status=1; \
 	exit $$status
 
-# Pictures for the documents, drawn from the release's final sets that a build already holds
+# Pictures for the documents, drawn from the final sets that a build already holds
 # The README shows the top; both pictures are committed, since nothing else shows the layout.
 PICTURE_PIXELS ?= 900
 pictures:
@@ -307,22 +222,20 @@ pictures:
 	done
 
 # Each own check must reject its bad inputs
-checks-test: release-trees
+checks-test:
 	@status=0; \
 	for test in tests/cases/*_bad/run.sh; do \
 		name=$$(basename $$(dirname $$test)); \
 		echo "check test: $$name"; \
-		BUILD=$(BUILD) WORK=$(BUILD)/tests/$$name TIMING_RUN="$(PNR_RUN)" SRC=$(SRC) LATEST=$(LATEST) \
-			PREVIOUS=$(PREVIOUS) bash $$test || status=1; \
+		BUILD=$(BUILD) WORK=$(BUILD)/tests/$$name TIMING_RUN="$(PNR_RUN)" bash $$test || status=1; \
 	done; \
 	exit $$status
 
 # Continuous integration
-# It checks the frozen design and the latest release, and lays out through the latest release's final
-# set. A layout step that the flow does not define fails like any other.
-CI_STEPS = function prove-counters bench-limit synth-engine synth-top resynth-top $(PNR_CI_TARGETS) early \
-	equivalence-engine equivalence-top equivalence-top-base \
-	$(FLOORPLAN_CHECK_TARGETS)
+# It lays out both levels through their final sets. A layout step that the flow does not define fails
+# like any other.
+CI_STEPS = function prove-counters bench-limit synth-engine synth-top $(PNR_CI_TARGETS) early \
+	equivalence-engine equivalence-top $(FLOORPLAN_CHECK_TARGETS)
 
 ci:
 	@passed=0; failed=0; \
@@ -337,13 +250,13 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full sign-off from a clean build, one level at a time, of the release that RELEASE names
+# Full sign-off from a clean build, one level at a time
 # SIGNOFF_ARGS=--record renews runs/signoff.csv with the figures of these runs.
 SIGNOFF_ARGS ?=
 signoff:
-	rm -rf $(BUILD)/tdec_engine $(BUILD)/tdec_top $(SRC)
-	$(MAKE) BUILD=$(BUILD) synth-engine $(PNR_SIGNOFF_TARGETS_tdec_engine_$(RELEASE)) release-trees
-	signoff run $(call release_config,tdec_engine,$(RELEASE)) -D build=$(BUILD) $(SIGNOFF_ARGS)
-	$(MAKE) BUILD=$(BUILD) synth-top resynth-top $(PNR_SIGNOFF_TARGETS_tdec_top_$(RELEASE))
-	signoff run $(call release_config,tdec_top,$(RELEASE)) -D build=$(BUILD) $(SIGNOFF_ARGS)
-	$(MAKE) BUILD=$(BUILD) RELEASE=$(RELEASE) $(FLOORPLAN_CHECK_TARGETS) checks
+	rm -rf $(BUILD)/tdec_engine $(BUILD)/tdec_top
+	$(MAKE) BUILD=$(BUILD) synth-engine $(PNR_SIGNOFF_TARGETS_tdec_engine)
+	signoff run signoff/tdec_engine.toml -D build=$(BUILD) $(SIGNOFF_ARGS)
+	$(MAKE) BUILD=$(BUILD) synth-top $(PNR_SIGNOFF_TARGETS_tdec_top)
+	signoff run signoff/tdec_top.toml -D build=$(BUILD) $(SIGNOFF_ARGS)
+	$(MAKE) BUILD=$(BUILD) $(FLOORPLAN_CHECK_TARGETS) checks

@@ -1,12 +1,12 @@
 # Hand-off views
 
-# The views are built from the release's final sets that a build already holds, as
+# The views are built from the final sets that a build already holds, as
 # `make pictures` draws it. No rule here names a layout stage as a prerequisite, so that building the
 # views never lays a level out again.
-HANDOFF_SET_tdec_engine = $(call release_set,tdec_engine,$(RELEASE))
-HANDOFF_SET_tdec_top = $(call release_set,tdec_top,$(RELEASE))
+HANDOFF_SET_tdec_engine = $(FINAL_SET)
+HANDOFF_SET_tdec_top = $(FINAL_SET)
 HANDOFF_SETS = ENGINE_SET=$(HANDOFF_SET_tdec_engine) TOP_SET=$(HANDOFF_SET_tdec_top)
-HANDOFF_ENGINE_ABSTRACT = $(if $(filter patch,$(HANDOFF_SET_tdec_engine)),$(ENGINE_PATCH_ABSTRACT),$(ENGINE_ABSTRACT))
+HANDOFF_ENGINE_ABSTRACT = $(ENGINE_ABSTRACT)
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_RECORDS = $(HANDOFF_LOGS)/records.tsv
@@ -50,7 +50,7 @@ handoff_copy = $(call handoff_step,$(2),copy_$(subst .,_,$(2)),$(1),cp $(1) $(HA
 handoff:
 	@missing=0; \
 	for input in $(HANDOFF_INPUTS); do \
-		test -s $$input || { echo "handoff: missing $$input, run make the layout of $(RELEASE) first"; missing=1; }; \
+		test -s $$input || { echo "handoff: missing $$input, run the layout first (make pnr-eco)"; missing=1; }; \
 	done; \
 	exit $$missing
 	@mkdir -p $(HANDOFF_LOGS)

@@ -15,17 +15,12 @@ PICTURE_RUN ?= QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit
 PNR_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PNR_ROUTE_CHECK := flow/check/route_check.tcl
 
-# Each release's final sets, from the timing ECO of release 1.0 to the metal-only respin of release 1.2.
-# The latest one goes to integration, so CI builds it.
-PNR_CI_TARGETS = pnr-respin
-PNR_SIGNOFF_TARGETS_tdec_engine_release_1_0 = pnr-tdec_engine-eco
-PNR_SIGNOFF_TARGETS_tdec_top_release_1_0 = pnr-tdec_top-eco
-PNR_SIGNOFF_TARGETS_tdec_engine_release_1_1 = pnr-tdec_engine-patch
-PNR_SIGNOFF_TARGETS_tdec_top_release_1_1 = pnr-tdec_top-patch
-PNR_SIGNOFF_TARGETS_tdec_engine_release_1_2 = pnr-tdec_engine-patch
-PNR_SIGNOFF_TARGETS_tdec_top_release_1_2 = pnr-tdec_top-respin
-FINAL_NETLIST_tdec_engine = $(BUILD)/tdec_engine/patch/tdec_engine.v
-FINAL_NETLIST_tdec_top = $(BUILD)/tdec_top/respin/tdec_top.v
+# The timing ECO on the routed level writes the final set, which goes to integration, so CI builds it
+PNR_CI_TARGETS = pnr-eco
+PNR_SIGNOFF_TARGETS_tdec_engine = pnr-tdec_engine-eco
+PNR_SIGNOFF_TARGETS_tdec_top = pnr-tdec_top-eco
+FINAL_NETLIST_tdec_engine = $(BUILD)/tdec_engine/eco/tdec_engine.v
+FINAL_NETLIST_tdec_top = $(BUILD)/tdec_top/eco/tdec_top.v
 
 # Inputs of each level
 PNR_NETLIST_tdec_engine ?= $(BUILD)/tdec_engine/synth/tdec_engine.v
@@ -40,13 +35,11 @@ ENGINE_ABSTRACT_STAGE ?= eco
 ENGINE_ABSTRACT := $(BUILD)/tdec_engine/abstract
 ENGINE_GDS := $(BUILD)/tdec_engine/$(if $(filter eco,$(ENGINE_ABSTRACT_STAGE)),eco,final)/tdec_engine.gds
 
-# The patched top holds the patched engine, whose views equal the base's: the patch adds only spares
-ENGINE_PATCH_GDS := $(BUILD)/tdec_engine/patch/tdec_engine.gds
 ENGINE_VIEWS := $(ENGINE_ABSTRACT)/tdec_engine.lef $(ENGINE_ABSTRACT)/tdec_engine_slow_clock.txt \
     $(foreach corner,slow fast typ,$(ENGINE_ABSTRACT)/tdec_engine_$(corner).lib)
 
 pnr_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) NETLIST=$(PNR_NETLIST_$(1)) SDC_FUNC=$(PNR_SDC_$(1)) SDC_SHIFT=$(PNR_SHIFT_SDC_$(1)) PNR_HOOKS=$(PNR_HOOKS) \
-    ENGINE_ABSTRACT=$(ENGINE_ABSTRACT) ENGINE_GDS=$(ENGINE_GDS) ENGINE_PATCH_GDS=$(ENGINE_PATCH_GDS) \
+    ENGINE_ABSTRACT=$(ENGINE_ABSTRACT) ENGINE_GDS=$(ENGINE_GDS) \
     PNR_PYTHON="$(PNR_PYTHON)"
 
 # Run one stage of one level, keeping its log
@@ -67,10 +60,6 @@ pnr_other = $(filter-out $(1),$(PNR_LEVELS))
 pnr_scripts = $(filter-out $(foreach other,$(call pnr_other,$(2)),flow/$(1)/$(other).tcl $(pnr_own_$(other))), \
     $(wildcard flow/common/*.tcl flow/$(1)/*.tcl flow/$(1)/*.py $(PNR_HOOKS)/*.tcl)) $(pnr_extra_$(1)_$(2))
 
-# Each release's layout script belongs to the stage that applies it
-pnr_extra_patch_tdec_top := eco/release_1_1/layout.tcl
-pnr_extra_respin_tdec_top := eco/release_1_2/layout.tcl flow/patch/clear_sites.tcl flow/patch/held_routing.tcl
-
 # Each stage runs again when the content of its inputs changes, not their dates: a stamp holds the hashes
 # of the stage's scripts, of the files it reads from outside the flow, and of the stamp of the stage before,
 # and is rewritten only when that content changes. A fresh checkout thus keeps a build that is up to date.
@@ -89,7 +78,6 @@ $(call pnr_stamp,$(1),grt,$(BUILD)/$(1)/stamps/cts.sha256)
 $(call pnr_stamp,$(1),drt,$(BUILD)/$(1)/stamps/grt.sha256)
 $(call pnr_stamp,$(1),finish,$(BUILD)/$(1)/stamps/drt.sha256 $(3))
 $(call pnr_stamp,$(1),eco,$(BUILD)/$(1)/stamps/finish.sha256 $(PNR_SHIFT_SDC_$(1)) $(3))
-$(call pnr_stamp,$(1),patch,$(BUILD)/$(1)/stamps/eco.sha256 $(4))
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/stamps/floorplan.sha256
 	$$(call pnr_stage,$(1),floorplan)
@@ -124,23 +112,7 @@ $(BUILD)/$(1)/eco.checked: $(BUILD)/$(1)/eco.odb $(PNR_ROUTE_CHECK) signoff/pend
 
 pnr-$(1)-eco: $(BUILD)/$(1)/eco.checked
 
-# Functional patch and spare cells on the routed ECO set, with its own final set in $(BUILD)/$(1)/patch/
-$(BUILD)/$(1)/patch.odb: $(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/stamps/patch.sha256
-	$$(call pnr_stage,$(1),patch)
-
-# No base cell may move and no untouched net change its wires
-$(BUILD)/$(1)/patch.checked: $(BUILD)/$(1)/patch.odb $(PNR_ROUTE_CHECK) signoff/pending scripts/def_compare.py
-	@rm -f $$@
-	@tclsh $(PNR_ROUTE_CHECK) $(1) $(BUILD)/$(1)/reports patch signoff/pending
-	@$(PNR_PYTHON) scripts/def_compare.py $(BUILD)/$(1)/eco/$(1).def $(BUILD)/$(1)/patch/$(1).def \
-	    --json $(BUILD)/$(1)/reports/patch_compare.json > $(BUILD)/$(1)/reports/patch_compare.log 2>&1 || \
-	    { grep -v '^    ' $(BUILD)/$(1)/reports/patch_compare.log; exit 1; }
-	@grep -v '^    ' $(BUILD)/$(1)/reports/patch_compare.log | tail -n 1
-	@touch $$@
-
-pnr-$(1)-patch: $(BUILD)/$(1)/patch.checked
-
-$(foreach stage,$(PNR_STAGES) eco patch,$(BUILD)/$(1)/$(stage).def): $(BUILD)/$(1)/%.def: $(BUILD)/$(1)/%.odb
+$(foreach stage,$(PNR_STAGES) eco,$(BUILD)/$(1)/$(stage).def): $(BUILD)/$(1)/%.def: $(BUILD)/$(1)/%.odb
 
 $(foreach stage,$(PNR_STAGES),pnr-$(1)-$(stage)): pnr-$(1)-%: $(BUILD)/$(1)/%.odb
 
@@ -153,22 +125,21 @@ $(BUILD)/$(1)/pictures/%.png: $(BUILD)/$(1)/%.def scripts/layout_picture.tcl
 
 pnr-picture-$(1): $(BUILD)/$(1)/pictures/finish.png
 
-# Floorplan and scan check on the placed design, and on the patched set with its spares
+# Floorplan and scan check on the placed design, and on the final set
 pnr-check-$(1): $(BUILD)/$(1)/place.def
 	@LEVEL=$(1) DEF=$$< ENGINE_ABSTRACT=$(ENGINE_ABSTRACT) $(PNR_RUN) scripts/check_floorplan.tcl
 
-pnr-check-$(1)-patch: $(BUILD)/$(1)/patch.checked
-	@LEVEL=$(1) DEF=$(BUILD)/$(1)/patch/$(1).def ENGINE_ABSTRACT=$(ENGINE_ABSTRACT) $(PNR_RUN) scripts/check_floorplan.tcl
+pnr-check-$(1)-eco: $(BUILD)/$(1)/eco.checked
+	@LEVEL=$(1) DEF=$(BUILD)/$(1)/eco/$(1).def ENGINE_ABSTRACT=$(ENGINE_ABSTRACT) $(PNR_RUN) scripts/check_floorplan.tcl
 
-.PHONY: $(foreach stage,$(PNR_STAGES) eco patch,pnr-$(1)-$(stage)) pnr-picture-$(1) pnr-check-$(1) pnr-check-$(1)-patch
+.PHONY: $(foreach stage,$(PNR_STAGES) eco,pnr-$(1)-$(stage)) pnr-picture-$(1) pnr-check-$(1) pnr-check-$(1)-eco
 endef
 
-$(eval $(call pnr_level,tdec_engine,,,))
-$(eval $(call pnr_level,tdec_top,$(ENGINE_VIEWS),$(ENGINE_GDS),$(ENGINE_PATCH_GDS)))
+$(eval $(call pnr_level,tdec_engine,,))
+$(eval $(call pnr_level,tdec_top,$(ENGINE_VIEWS),$(ENGINE_GDS)))
 
 $(BUILD)/tdec_engine/final/tdec_engine.gds: $(BUILD)/tdec_engine/finish.odb
 $(BUILD)/tdec_engine/eco/tdec_engine.gds: $(BUILD)/tdec_engine/eco.odb
-$(BUILD)/tdec_engine/patch/tdec_engine.gds: $(BUILD)/tdec_engine/patch.odb
 
 # Engine abstract for the top, one corner a session
 $(eval $(call pnr_stamp,tdec_engine,abstract,$(BUILD)/tdec_engine/stamps/$(ENGINE_ABSTRACT_STAGE).sha256))
@@ -182,63 +153,14 @@ $(ENGINE_ABSTRACT)/tdec_engine_%.lib: $(BUILD)/tdec_engine/$(ENGINE_ABSTRACT_STA
 
 $(ENGINE_ABSTRACT)/tdec_engine.lef $(ENGINE_ABSTRACT)/tdec_engine_slow_clock.txt: $(ENGINE_ABSTRACT)/tdec_engine_slow.lib
 
-# Views of the patched engine, for integration and the top's sign-off
-# They equal the base's views but for the header, since the patch adds only spares with tied inputs.
-ENGINE_PATCH_ABSTRACT := $(BUILD)/tdec_engine/abstract_patch
-$(eval $(call pnr_stamp,tdec_engine,abstract_patch,$(BUILD)/tdec_engine/stamps/patch.sha256))
-$(ENGINE_PATCH_ABSTRACT)/tdec_engine_%.lib: $(BUILD)/tdec_engine/patch.odb $(BUILD)/tdec_engine/stamps/abstract_patch.sha256
-	@mkdir -p $(BUILD)/tdec_engine/logs
-	@echo "layout: tdec_engine patched abstract $*"
-	@$(call pnr_env,tdec_engine) ABSTRACT_STAGE=patch ABSTRACT_DIR=$(ENGINE_PATCH_ABSTRACT) CORNERS=$* $(PNR_RUN) \
-	    flow/abstract/abstract.tcl > $(BUILD)/tdec_engine/logs/abstract_patch_$*.log 2>&1 || \
-	    { tail -n 30 $(BUILD)/tdec_engine/logs/abstract_patch_$*.log; exit 1; }
-
-$(ENGINE_PATCH_ABSTRACT)/tdec_engine.lef: $(ENGINE_PATCH_ABSTRACT)/tdec_engine_slow.lib
-ENGINE_PATCH_VIEWS := $(ENGINE_PATCH_ABSTRACT)/tdec_engine.lef $(foreach corner,slow fast typ,$(ENGINE_PATCH_ABSTRACT)/tdec_engine_$(corner).lib)
-pnr-tdec_engine-patch: $(ENGINE_PATCH_VIEWS)
-
-# Metal-only respin of the top on the routed patch set, with its own final set in $(BUILD)/tdec_top/respin/
-$(eval $(call pnr_stamp,tdec_top,respin,$(BUILD)/tdec_top/stamps/patch.sha256))
-
-$(BUILD)/tdec_top/respin.odb: $(BUILD)/tdec_top/patch.odb $(BUILD)/tdec_top/stamps/respin.sha256
-	$(call pnr_stage,tdec_top,respin)
-
-# No cell is added, removed, resized or moved, fill included, and every base layer of the stream stays
-$(BUILD)/tdec_top/respin.checked: $(BUILD)/tdec_top/respin.odb $(PNR_ROUTE_CHECK) signoff/pending scripts/def_compare.py \
-    scripts/gds_compare.py
-	@rm -f $@
-	@tclsh $(PNR_ROUTE_CHECK) tdec_top $(BUILD)/tdec_top/reports respin signoff/pending
-	@$(PNR_PYTHON) scripts/def_compare.py --metal-only $(BUILD)/tdec_top/patch/tdec_top.def \
-	    $(BUILD)/tdec_top/respin/tdec_top.def --json $(BUILD)/tdec_top/reports/respin_compare.json \
-	    > $(BUILD)/tdec_top/reports/respin_compare.log 2>&1 || \
-	    { grep -v '^    ' $(BUILD)/tdec_top/reports/respin_compare.log; exit 1; }
-	@grep -v '^    ' $(BUILD)/tdec_top/reports/respin_compare.log | tail -n 1
-	@$(PNR_PYTHON) scripts/gds_compare.py $(BUILD)/tdec_top/patch/tdec_top.gds $(BUILD)/tdec_top/respin/tdec_top.gds \
-	    --top tdec_top --json $(BUILD)/tdec_top/reports/respin_gds_compare.json \
-	    > $(BUILD)/tdec_top/reports/respin_gds_compare.log 2>&1 || \
-	    { tail -n 30 $(BUILD)/tdec_top/reports/respin_gds_compare.log; exit 1; }
-	@tail -n 1 $(BUILD)/tdec_top/reports/respin_gds_compare.log
-	@touch $@
-
-$(BUILD)/tdec_top/respin.def: $(BUILD)/tdec_top/respin.odb
-
-pnr-tdec_top-respin: $(BUILD)/tdec_top/respin.checked
-
-pnr-check-tdec_top-respin: $(BUILD)/tdec_top/respin.checked
-	@LEVEL=tdec_top DEF=$(BUILD)/tdec_top/respin/tdec_top.def ENGINE_ABSTRACT=$(ENGINE_ABSTRACT) $(PNR_RUN) scripts/check_floorplan.tcl
-
-.PHONY: pnr-tdec_top-respin pnr-check-tdec_top-respin
-
 # Whole levels
 pnr-engine: pnr-tdec_engine-finish
 pnr-top: pnr-tdec_top-finish
 pnr: pnr-engine pnr-top
 pnr-eco: pnr-tdec_engine-eco pnr-tdec_top-eco
-pnr-patch: pnr-tdec_engine-patch pnr-tdec_top-patch
-pnr-respin: pnr-tdec_engine-patch pnr-tdec_top-respin
 pnr-placed: pnr-tdec_engine-place pnr-tdec_top-place
 pnr-pictures: $(foreach level,$(PNR_LEVELS),pnr-picture-$(level))
-pnr-check: $(foreach level,$(PNR_LEVELS),pnr-check-$(level) pnr-check-$(level)-patch) pnr-check-tdec_top-respin
+pnr-check: $(foreach level,$(PNR_LEVELS),pnr-check-$(level) pnr-check-$(level)-eco)
 
 # The check must fail on a known-bad floorplan, on exactly the listed items
 PNR_BAD_CASE := tests/cases/floorplan_bad
@@ -259,4 +181,4 @@ pnr-route-check-test:
 
 pnr-check-test: pnr-route-check-test
 
-.PHONY: pnr-engine pnr-top pnr pnr-eco pnr-patch pnr-respin pnr-placed pnr-pictures pnr-check pnr-check-test pnr-route-check-test
+.PHONY: pnr-engine pnr-top pnr pnr-eco pnr-placed pnr-pictures pnr-check pnr-check-test pnr-route-check-test

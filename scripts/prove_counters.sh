@@ -6,7 +6,6 @@ regs=${1:-}
 work=${2:-build/prove_counters}
 timeout_s=${PROVE_TIMEOUT_S:-900}
 max_length=${PROVE_MAX_LENGTH:-4}
-release=${PROVE_RELEASE:-1.1}
 props=${3:-$(realpath -m --relative-to=. "$(dirname "$0")/../tests/formal/tdec_regs_props.sv")}
 
 fail() {
@@ -29,19 +28,11 @@ mkdir -p "$work"
 rm -f "$work"/{prepare,all,each}.ys "$work"/{all,each}.log "$work"/properties.txt
 
 # List the properties that must be proved
-# Release 1.2 adds the reads with CONTROL[2] (clear on read) at 1 and at 0, and CONTROL[2] itself.
 names=(BURSTS_IN BURSTS_OUT CRC_FAILURES DISCARDED)
-rows=(event_below_maximum event_at_maximum write_alone write_and_event neither core_reset read_value)
-expected=(id_value)
-case "$release" in
-    1.1) ;;
-    1.2)
-        rows+=(clearing_read_below_maximum clearing_read_at_maximum clearing_read_and_event_below_maximum
-               clearing_read_and_event_at_maximum plain_read)
-        expected+=(control_reset control_write control_hold control_read)
-        ;;
-    *) fail "unknown release $release (1.1 or 1.2)" ;;
-esac
+rows=(event_below_maximum event_at_maximum write_alone write_and_event neither core_reset read_value
+      clearing_read_below_maximum clearing_read_at_maximum clearing_read_and_event_below_maximum
+      clearing_read_and_event_at_maximum plain_read)
+expected=(id_value control_reset control_write control_hold control_read)
 for index in 0 1 2 3; do
     for row in "${rows[@]}"; do
         expected+=("counter[$index].$row")

@@ -99,4 +99,4 @@ reason = "frame and answer registers hold still from before the request is raise
 top = "tdec_top_tb"
 files = ["tb/tdec_top_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=reset_commit", "+test=ring_short", "+test=ring_long"]
+plusargs = ["+test=reset_commit", "+test=ring_short", "+test=ring_long", "+test=clear_on_read", "+test=clear_sweep"]

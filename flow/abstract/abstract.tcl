@@ -13,7 +13,7 @@ rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
 
 # Time on the best wires there are
-if {$::env(ABSTRACT_STAGE) in {eco patch}} {
+if {$::env(ABSTRACT_STAGE) eq "eco"} {
     read_spef $level_dir/$::env(ABSTRACT_STAGE)/$level.spef
 } elseif {$::env(ABSTRACT_STAGE) in {drt finish}} {
     read_spef $level_dir/drt.spef

@@ -87,32 +87,9 @@ if {[catch {read_report $reports/$stage.rpt} text]} {
     }
 }
 
-# Check that the patch stage kept its spares clear of the keep-outs and of the base wires
-if {$stage eq "patch"} {
-    if {[catch {read_report $reports/patch_cells.rpt} text]} {
-        judge spares 0 $text
-    } else {
-        set figures {}
-        foreach key {spare_clusters on_keepout not_clear nets_freed} {
-            if {![regexp -line "^$key (\\d+)$" $text -> value]} {
-                judge spares 0 "no $key line in patch_cells.rpt"
-                set figures {}
-                break
-            }
-            dict set figures $key $value
-        }
-        if {[dict size $figures] == 4} {
-            dict with figures {
-                judge spares [expr {$spare_clusters > 0 && $on_keepout == 0 && $not_clear == 0 && $nets_freed == 0}] \
-                    "$spare_clusters spare clusters, $on_keepout cells on a keep-out, $not_clear not clear of the base wires, $nets_freed base nets freed"
-            }
-        }
-    }
-}
-
 # Refuse pending rows for items that the check does not know
 foreach item $pending {
-    if {$item ni {drc unrouted setup hold spares}} {
+    if {$item ni {drc unrouted setup hold}} {
         puts "route check: $level $item: FAIL (pending row ${level}_layout_$item names no item)"
         incr failed
     }

@@ -1,7 +1,7 @@
 # Subsystem abstract
 
 source [file join [file dirname [info script]] .. common setup.tcl]
-set level_set [expr {[info exists ::env(SET)] ? $::env(SET) : "patch"}]
+set level_set [expr {[info exists ::env(SET)] ? $::env(SET) : "eco"}]
 read_db $level_dir/$level_set.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

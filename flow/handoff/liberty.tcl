@@ -8,7 +8,7 @@ if {[llength $corners] != 1} {
 set corner [lindex $corners 0]
 set handoff_dir $::env(HANDOFF_DIR)
 file mkdir $handoff_dir
-set level_set [expr {[info exists ::env(SET)] ? $::env(SET) : "patch"}]
+set level_set [expr {[info exists ::env(SET)] ? $::env(SET) : "eco"}]
 read_db $level_dir/$level_set.odb
 set clock_tree_built 1
 

@@ -9,7 +9,7 @@ if {![file readable $sdc]} {
     puts "sdc: FAIL no constraints $sdc"
     exit 1
 }
-set level_set [expr {[info exists ::env(SET)] ? $::env(SET) : "patch"}]
+set level_set [expr {[info exists ::env(SET)] ? $::env(SET) : "eco"}]
 read_db $level_dir/$level_set.odb
 
 # Read the mode as sign-off does, on the built tree and extracted wires

@@ -3,14 +3,8 @@
 set -u
 cd "$(dirname "$0")/../../.."
 work=${WORK:-build/tests/counter_proof_bad}
-trees=${SRC:-build/src}
-latest=${LATEST:-release_1_2}
-changed=$trees/$latest/rtl/top/tdec_regs.sv
-props=$trees/$latest/tests/formal/tdec_regs_props.sv
-previous=$trees/${PREVIOUS:-release_1_1}/rtl/top/tdec_regs.sv
-# The release number as the Makefile's prove-counters gives it, release_1_2 -> 1.2
-latest_number=${latest#release_}
-export PROVE_RELEASE=${latest_number//_/.}
+changed=rtl/top/tdec_regs.sv
+props=tests/formal/tdec_regs_props.sv
 passed=0
 failed=0
 
@@ -27,6 +21,7 @@ make_block() {
     fi
 }
 
+make_block no_control_bit $changed 's/clear_on_read/clear_after_read/g'
 make_block clear_drops_event $changed 's/bursts_in <= 32'"'"'(burst_in_event);/bursts_in <= 32'"'"'d0;/'
 make_block clear_blocked_at_maximum $changed \
     's/if (clear_crc_failures) begin/if (clear_crc_failures \&\& !crc_failures_full) begin/'
@@ -45,7 +40,7 @@ prove() {
 
 # Start the proofs four at a time, since each bad block is taken one property at a time
 prove real $changed
-prove previous_release $previous
+prove no_control_bit "$work/no_control_bit.sv"
 prove clear_drops_event "$work/clear_drops_event.sv"
 prove clear_blocked_at_maximum "$work/clear_blocked_at_maximum.sv"
 wait
@@ -72,11 +67,11 @@ expect() {
     failed=$((failed + 1))
 }
 
-# Check that the latest block passes
+# Check that the block passes
 expect real pass "counter proof: PASS, 53 properties proved"
 
 # Check each bad block
-expect previous_release fail "counter proof: FAIL, Yosys exit 1 in all.ys"
+expect no_control_bit fail "counter proof: FAIL, Yosys exit 1 in all.ys"
 expect clear_drops_event fail "counter proof: FAIL, 1 of 53 properties not proved.*BURSTS_IN write_and_event (counterexample from reset"
 expect clear_blocked_at_maximum fail "counter proof: FAIL, 4 of 53 properties not proved.*CRC_FAILURES write_alone (induction step fails.*CRC_FAILURES write_and_event (induction step fails.*CRC_FAILURES clearing_read_at_maximum (induction step fails.*CRC_FAILURES clearing_read_and_event_at_maximum (induction step fails"
 expect bursts_out_stops fail "counter proof: FAIL, 3 of 53 properties not proved.*BURSTS_OUT event_at_maximum (induction step fails.*BURSTS_OUT clearing_read_and_event_at_maximum (induction step fails.*BURSTS_OUT plain_read (induction step fails"

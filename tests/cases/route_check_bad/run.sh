@@ -47,34 +47,5 @@ expect missing_pending good pending_absent fail "can't be read"
 expect listed_hold negative_hold pending_hold pass "hold: PENDING"
 expect stale_row good pending_hold fail "pending list still names it"
 
-# Run the check on a patch stage's reports, built from the good ones and a spare report
-expect_patch() {
-    local name=$1 variant=$2 status=$3 message=$4
-    rm -rf "$work/$name"
-    mkdir -p "$work/$name"
-    for report in $here/good/eco*.rpt; do
-        cp "$report" "$work/$name/$(basename "$report" | sed 's/^eco/patch/')"
-    done
-    [ "$variant" = none ] || cp $here/$variant/patch_cells.rpt "$work/$name/"
-    tclsh flow/check/route_check.tcl tdec_engine "$work/$name" patch "$here/pending_none" > "$work/$name.log" 2>&1
-    local got=$?
-    if { [ "$status" = pass ] && [ $got -eq 0 ]; } || { [ "$status" = fail ] && [ $got -ne 0 ]; }; then
-        if grep -q -- "$message" "$work/$name.log"; then
-            echo "route check test $name: ok ($(grep -m1 -- "$message" "$work/$name.log"))"
-            passed=$((passed + 1))
-            return
-        fi
-    fi
-    echo "route check test $name: WRONG, exit $got, expected $status with '$message'"
-    failed=$((failed + 1))
-}
-
-# Check the spares of a patch stage
-expect_patch patch_good patch_good pass "patch, 5 passed, 0 failed"
-expect_patch patch_keepout patch_keepout fail "2 cells on a keep-out"
-expect_patch patch_no_spares patch_no_spares fail "spares: FAIL (0 spare clusters"
-expect_patch patch_unparsed patch_unparsed fail "no not_clear line"
-expect_patch patch_missing none fail "spares: FAIL (missing report"
-
 echo "route check tests: $passed passed, $failed failed"
 test $failed -eq 0
