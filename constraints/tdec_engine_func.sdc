@@ -1,7 +1,7 @@
 # Engine, functional mode
 
 # Clocks
-create_clock -name core_clk -period 7.81 [get_ports core_clk]
+create_clock -name core_clk -period 7.143 [get_ports core_clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 
 source constraints/environment.sdc
@@ -52,14 +52,14 @@ set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[4]}]
 
 # Resets
 # Bound the asynchronous core reset to its synchronizer, which times its release.
-set_max_delay 7.81 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 7.143 -ignore_clock_latency -from [get_ports core_rst_n]
 # No hold on the asynchronous core reset
 set_false_path -hold -from [get_ports core_rst_n]
 # Bound the asynchronous ring reset to its synchronizer
-set_max_delay 7.81 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay 7.143 -ignore_clock_latency -from [get_ports ring_rst_n]
 # No hold on the asynchronous ring reset
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Crossings, bounded to one core period of this mode
-set crossing_bound 7.81
+set crossing_bound 7.143
 source constraints/crossings.sdc

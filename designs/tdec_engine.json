@@ -8,8 +8,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 7.81,
-      "target_ns": 7.81
+      "period_ns": 7.143,
+      "target_ns": 7.143
     },
     {
       "port": "ring_clk",

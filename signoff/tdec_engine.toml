@@ -105,3 +105,8 @@ reason = "ring node handshake: request and ring reset into core_clk, acknowledge
 scheme = "qualified"
 from = ["*u_ring_node.frame_head*", "*u_ring_node.frame_addr*", "*u_ring_node.frame_data*", "*u_ring_node.answer_data*", "*u_ring_node.answer_known*"]
 reason = "frame and answer registers hold still from before the request is raised until the acknowledge is seen, and are read only under the synchronized request or acknowledge"
+
+# Speed grade of release 2.0, 140 MHz
+[[goal]]
+figure = "period_core_clk_ns"
+max = 7.143

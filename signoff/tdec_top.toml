@@ -100,3 +100,8 @@ top = "tdec_top_tb"
 files = ["tb/tdec_top_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=reset_commit", "+test=ring_short", "+test=ring_long", "+test=clear_on_read", "+test=clear_sweep"]
+
+# Speed grade of release 2.0, 140 MHz
+[[goal]]
+figure = "period_core_clk_ns"
+max = 7.143
