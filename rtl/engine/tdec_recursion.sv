@@ -15,7 +15,6 @@ module tdec_recursion #(
   input  logic [15:0][10:0] load_metrics,
   input  logic [15:0][8:0]  branch,
   output logic [15:0][10:0] metrics,
-  output logic [15:0][10:0] next_metrics,
   output logic [15:0][10:0] acs_metrics
 );
 
@@ -62,6 +61,7 @@ module tdec_recursion #(
 
   logic [LANES-1:0][10:0] lane_best;
   logic [15:0][10:0] start_metrics;
+  logic [15:0][10:0] state;
   logic state_clk;
 
   // Wire lanes to trellis neighbours, one set per phase
@@ -76,7 +76,7 @@ module tdec_recursion #(
         localparam int STATE = p * LANES + lane;
         localparam int LINK = FORWARD ? predecessor(STATE, u) : successor(STATE, u);
         localparam int INDEX = FORWARD ? branch_index(LINK, u) : branch_index(STATE, u);
-        assign option_metric[p][u] = metrics[LINK];
+        assign option_metric[p][u] = state[LINK];
         assign option_branch[p][u] = branch[INDEX];
       end
     end
@@ -142,26 +142,21 @@ module tdec_recursion #(
     .gclk    (state_clk)
   );
 
-  // Subtract state 0, which then needs no register
+  // Hold the metrics as the lanes give them
+  always_ff @(posedge state_clk) begin
+    state <= start_metrics;
+  end
+
+  // Subtract state 0 after the register, outside the one-cycle loop.
+  // The lanes compare modulo 2^11, so the offset that the register keeps changes no decision, and the
+  // difference equals the metric of a recursion that subtracts state 0 before its register.
   if (NORMALIZE) begin : g_normalize
-    assign next_metrics[0] = '0;
+    assign metrics[0] = '0;
     for (genvar s = 1; s < 16; s++) begin : g_state
-      assign next_metrics[s] = start_metrics[s] - start_metrics[0];
+      assign metrics[s] = state[s] - state[0];
     end
-
-    logic [15:1][10:0] held;
-
-    always_ff @(posedge state_clk) begin
-      held <= next_metrics[15:1];
-    end
-
-    assign metrics = {held, 11'd0};
   end else begin : g_plain
-    assign next_metrics = start_metrics;
-
-    always_ff @(posedge state_clk) begin
-      metrics <= next_metrics;
-    end
+    assign metrics = state;
   end
 
 endmodule

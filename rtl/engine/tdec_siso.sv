@@ -356,7 +356,6 @@ module tdec_siso #(
     .load_metrics ('0),
     .branch       (prologue_branch),
     .metrics      (),
-    .next_metrics (),
     .acs_metrics  (prologue_acs)
   );
 
@@ -391,7 +390,6 @@ module tdec_siso #(
     .load_metrics (forward_init),
     .branch       (forward_branch),
     .metrics      (forward_metrics),
-    .next_metrics (),
     .acs_metrics  ()
   );
 
@@ -413,7 +411,6 @@ module tdec_siso #(
     .load_metrics (backward_start),
     .branch       (backward_branch),
     .metrics      (backward_metrics),
-    .next_metrics (),
     .acs_metrics  ()
   );
 
