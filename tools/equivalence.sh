@@ -52,51 +52,6 @@ status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 grep -E "Verdict|Found difference|suspect" run.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //' || true
 
-# Where a difference is expected, pass only a refuted proof whose failing registers are all expected
-# EQUIVALENCE_EXPECT=different with EQUIVALENCE_CHANGED, the register names that may differ (globs).
-if [ "${EQUIVALENCE_EXPECT:-equal}" = different ]; then
-    reason=$(python3 - report.json "$status" "${EQUIVALENCE_CHANGED:-}" <<'EOF'
-import fnmatch
-import json
-import sys
-
-path, status, patterns = sys.argv[1], int(sys.argv[2]), sys.argv[3].split()
-found = []
-if status != 1:
-    found.append(f"checker exit {status}, not 1 (not equivalent)")
-try:
-    with open(path) as handle:
-        report = json.load(handle)
-except (OSError, ValueError) as error:
-    report = None
-    found.append(f"no readable report ({error})")
-if report is not None:
-    comparison = report.get("comparison") or {}
-    if report.get("verdict") != "NOT-EQUIVALENT":
-        found.append(f"verdict {report.get('verdict')}")
-    if comparison.get("difference_kind") != "refuted" or not comparison.get("differences_found"):
-        found.append(f"no refuted difference ({comparison.get('difference_kind')})")
-    failing = (report.get("diagnosis") or {}).get("failing") or []
-    if not failing:
-        found.append("no failing register named")
-    for point in failing:
-        register = str(point.get("candidate", "")).rsplit(":", 1)[0]
-        # Take brackets in the names literally, since register names carry bit indices
-        if not patterns or not any(fnmatch.fnmatchcase(register, pattern.replace("[", "[[]")) for pattern in patterns):
-            found.append(f"unexpected failing register {register}")
-        else:
-            print(f"equivalence: differs at {register}, as expected", file=sys.stderr)
-print("; ".join(found))
-EOF
-)
-    if [ -n "$reason" ]; then
-        echo "equivalence: FAIL for $level: expected a difference at the changed registers only: $reason"
-        exit 1
-    fi
-    echo "equivalence: PASS for $level, unequal where expected"
-    exit 0
-fi
-
 # Pass only a full proof: exit 0, verdict EQUIVALENT, and every compare point compared
 # The checker exits 1 on a difference and 2 with no answer, such as a budget that ran out.
 reason=$(python3 - report.json "$status" <<'EOF'
