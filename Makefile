@@ -114,6 +114,7 @@ function:
 KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(foreach size,core_behavioral 512x64_c2 512x32_c2 64x64_c2,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_bm_bist.v)
 BENCH_LIMIT_RUNS = counter_limit counter_clear
+BENCH_LIMIT_PERIOD = 7.143
 BENCH_LIMIT_OUT = $(BUILD)/bench_limit
 bench-limit:
 	@mkdir -p $(BENCH_LIMIT_OUT)
@@ -121,7 +122,7 @@ bench-limit:
 	for run in $(BENCH_LIMIT_RUNS); do \
 		log=$(BENCH_LIMIT_OUT)/$$run.log; \
 		echo "bench-limit: $$run"; \
-		$(BENCH_LIMIT) $(KIT_MODELS) $(RTL_tdec_top) tb/tdec_top_preset.sv tb/tdec_top_tb.sv +test=$$run \
+		$(BENCH_LIMIT) $(KIT_MODELS) $(RTL_tdec_top) tb/tdec_top_preset.sv tb/tdec_top_tb.sv +test=$$run +period_ns=$(BENCH_LIMIT_PERIOD) \
 			> $$log 2>&1 || status=1; \
 		tail -n 3 $$log; \
 		grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log || status=1; \
@@ -137,6 +138,18 @@ prove-counters:
 	@mkdir -p $(PROVE_COUNTERS_OUT)
 	@bash scripts/prove_counters.sh rtl/top/tdec_regs.sv $(PROVE_COUNTERS_OUT) tests/formal/tdec_regs_props.sv 2>&1 \
 		| tee $(PROVE_COUNTERS_OUT)/prove_counters.log; exit $${PIPESTATUS[0]}
+
+# Offset lemma of the recursion lanes
+# The state register keeps the lanes' metrics with a common offset, and metrics subtracts state 0 after
+# it. That equals the normalized recursion because a common offset on a lane's four metrics changes
+# none of its decisions and passes exactly into its winner, which is proved here on the lane.
+PROVE_RECURSION_OUT = $(BUILD)/prove_recursion
+
+.PHONY: prove-recursion
+prove-recursion:
+	@mkdir -p $(PROVE_RECURSION_OUT)
+	@bash scripts/prove_acs_offset.sh rtl/engine/tdec_acs.sv $(PROVE_RECURSION_OUT) 2>&1 \
+		| tee $(PROVE_RECURSION_OUT)/prove_recursion.log; exit $${PIPESTATUS[0]}
 
 # Constraints and taps on the placed design, or on the netlist before placement
 early_input = $(or $(wildcard $(PLACED_DEF_$(1))),$(BUILD)/$(1)/synth/$(1).v)
@@ -234,7 +247,7 @@ checks-test:
 # Continuous integration
 # It lays out both levels through their final sets. A layout step that the flow does not define fails
 # like any other.
-CI_STEPS = function prove-counters bench-limit synth-engine synth-top $(PNR_CI_TARGETS) early \
+CI_STEPS = function prove-counters prove-recursion bench-limit synth-engine synth-top $(PNR_CI_TARGETS) early \
 	equivalence-engine equivalence-top $(FLOORPLAN_CHECK_TARGETS)
 
 ci:
