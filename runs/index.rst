@@ -4,7 +4,7 @@ Runs
 Every run that decided something is listed here, with a record of its own.
 Layout runs are named L, trials from a stage of a layout run by a letter,
 synthesis runs S, sign-off runs SO, runs of the own checks on both levels
-flat F, verification runs V, and runs of the patch stage P. Setup slack is at the slow corner
+flat F, verification runs V, runs of the patch stage P, and timing profiles T. Setup slack is at the slow corner
 (1.08 V, 125 C) after extraction, hold the worse of the slow and fast
 corners. Overflow counts global-route gcell edges over their adjusted
 capacity. Area is standard-cell area without macros.
@@ -592,3 +592,33 @@ capacity. Area is standard-cell area without macros.
      - n/a
      - n/a
      - :doc:`SO25-release-1.0-rebuilt`
+   * - T1
+     - engine (release 1.2, placed at 7.143 ns)
+     - placed, profile
+     - -0.420
+     - -56.860
+     - n/a
+     - n/a
+     - n/a
+     - 993,692
+     - :doc:`T1-profile-7143`
+   * - T1
+     - top (release 1.2, placed at 7.143 ns)
+     - placed, profile
+     - -0.219
+     - -23.037
+     - n/a
+     - n/a
+     - n/a
+     - 319,556
+     - :doc:`T1-profile-7143`
+   * - T1
+     - both (release 1.2 routed, at 7.143 ns)
+     - flat timing (func slow / fast)
+     - -0.472 / +0.973
+     - -456.893
+     - +0.070
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`T1-profile-7143`
