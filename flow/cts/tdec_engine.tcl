@@ -9,11 +9,12 @@ set root_buffer sg13g2_buf_16
 # Skew among the flops of one level, out of the 0.7 ns across both levels
 set max_skew 0.12
 
-# SRAM clock pins may run ahead of their registers by this much. Hung on the tree, they aim at the
-# middle and take no place beyond 0.22 ns, because routing moved them by up to 0.15 ns.
+# SRAM clock pins may run ahead of their registers by this much. Hung on the tree, they aim high,
+# because the 512-word SRAMs' reads need about 0.2 ns of advance at 7.143 ns, and take no place
+# beyond 0.28 ns.
 set sram_advance 0.3
-set sram_advance_aim 0.15
-set sram_advance_hung 0.22
+set sram_advance_aim 0.25
+set sram_advance_hung 0.28
 
 # Keep extra hold slack into the SRAMs
 set hold_margin 0.1

@@ -7,10 +7,15 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
+set read_captures 0
 foreach inst [$block getInsts] {
     set plain [[$inst getMaster] getName]
     if {![dict exists $scan_twins $plain]} continue
     set name [$inst getName]
+    set twin [dict get $scan_twins $plain]
+    if {[string match $read_capture_registers $name]} {
+        set twin $read_capture_twin
+    }
     set connections {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -19,14 +24,18 @@ foreach inst [$block getInsts] {
         }
     }
     odb::dbInst_destroy $inst
-    set scan_flop [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $plain]] $name]
+    set scan_flop [odb::dbInst_create $block [$db findMaster $twin] $name]
     foreach {pin net} $connections {
         [$scan_flop findITerm $pin] connect $net
+    }
+    if {$twin eq $read_capture_twin} {
+        [$scan_flop findITerm SET_B] connect [dict get $connections RESET_B]
+        incr read_captures
     }
     [$scan_flop findITerm SCE] connect $scan_enable
     incr swapped
 }
-puts "scan flops swapped in: $swapped"
+puts "scan flops swapped in: $swapped, $read_captures of them read capture registers"
 
 # Check that no plain flop is left
 foreach inst [$block getInsts] {
