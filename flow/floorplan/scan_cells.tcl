@@ -10,7 +10,7 @@ set scan_twins {
 # SRAM read capture registers take the scan flop with the shortest setup
 # Its setup on D is about 0.1 ns below the reset-only twin's at the same area, and the reads of the
 # 512-word SRAMs bind at 7.143 ns. Its set input is tied off with the reset input.
-set read_capture_registers {*_mem*.rdata*}
+set read_capture_registers {*_mem*.rdata* *u_store?.rdata*}
 set read_capture_twin sg13g2_sdfbbp_1
 
 # First stages of tdec_sync and tdec_reset_sync, on which no chain may end

@@ -13,8 +13,10 @@ foreach inst [$block getInsts] {
     if {![dict exists $scan_twins $plain]} continue
     set name [$inst getName]
     set twin [dict get $scan_twins $plain]
-    if {[string match $read_capture_registers $name]} {
-        set twin $read_capture_twin
+    foreach pattern $read_capture_registers {
+        if {[string match $pattern $name]} {
+            set twin $read_capture_twin
+        }
     }
     set connections {}
     foreach iterm [$inst getITerms] {
