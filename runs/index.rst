@@ -4,7 +4,7 @@ Runs
 Every run that decided something is listed here, with a record of its own.
 Layout runs are named L, trials from a stage of a layout run by a letter,
 synthesis runs S, sign-off runs SO, runs of the own checks on both levels
-flat F, verification runs V, runs of the patch stage P, and timing profiles T. Setup slack is at the slow corner
+flat F, verification runs V, runs of the patch stage P, timing profiles T, and rebuilds of earlier releases R. Setup slack is at the slow corner
 (1.08 V, 125 C) after extraction, hold the worse of the slow and fast
 corners. Overflow counts global-route gcell edges over their adjusted
 capacity. Area is standard-cell area without macros.
@@ -622,3 +622,23 @@ capacity. Area is standard-cell area without macros.
      - n/a
      - n/a
      - :doc:`T1-profile-7143`
+   * - L14
+     - engine / top (release 2.0 in progress, 7.143 ns)
+     - routed, timing ECO
+     - +0.014 / -0.185
+     - n/a
+     - +0.089 / +0.074
+     - n/a
+     - 0 / 0
+     - 1,042,669 / n/a
+     - :doc:`L14-first-layout-7143`
+   * - R1
+     - both (releases 1.0 to 1.2, commit 4a4a6fa)
+     - rebuilt to the respin
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`R1-release-1x-rebuild`
