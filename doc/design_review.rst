@@ -8,7 +8,11 @@ the latch window buffers that run S5 tried, and DR-22 to DR-35 from a review
 of the release 1.1 change to the error counters and the ID, which worked each
 case through the specification and the RTL and names the ones that hold.
 DR-36 to DR-47 come from a review of the release 1.2 change, clear on read
-(CONTROL[2]) and its respin, made in the same way. Each finding was shown with a
+(CONTROL[2]) and its respin, made in the same way. DR-48 to DR-54 come from a
+review of the release 2.0 changes (the recursion, the scan pin stages, the
+spares with scan flip-flops and the 7.143 ns clock), made in the same way
+before the stages and spares were written, and SG-1 to SG-5 from the review
+of the speed-grade plan. Each finding was shown with a
 concrete failing case, and each fix stands in the specification unless its row says that it is open. Bench runs are named as ``tb/tdec_engine_tb.sv +test=NAME`` and
 ``tb/tdec_top_tb.sv +test=NAME``, and sign-off checks by the name that the
 sign-off command gives them.
@@ -592,6 +596,154 @@ sign-off command gives them.
        scan chains. Open as a weakness of release 1.2.
      - No scan run covers it. Its function is covered by the bench runs
        above.
+   * - DR-48
+     - The 40 scan pin stages at the top (32 on ``core_clk``, 8 on
+       ``ring_clk``) are swapped to ``sg13g2_sdf*`` cells like every other
+       flip-flop. The placement stitch takes every such cell of the top,
+       groups it by the clock port that its ``CLK`` traces to and stitches
+       it into chains 20, 21 or 22, and it reconnects ``SCD`` to the
+       previous flop. A head stage then shifts chain 20's data into the
+       engine instead of ``scan_in[k]``, and the chain report stops with
+       "chain k forks or breaks".
+     - serious
+     - The stitch leaves the stage flops out by name and ties each one's
+       ``SCD`` to its ``D`` net. The top's own chains are balanced without
+       them.
+     - Open. The top's chain report (``tdec_top/reports/scan_chains.txt``)
+       on a set with the stages, and ``scripts/scan_shift.py`` through all
+       23 chains of the routed netlists.
+   * - DR-49
+     - The floorplan check in CI skips a chain only when ``scan_in[k]``
+       leads straight into an engine. With a head stage it finds that
+       flop, drops the engine behind it and is left with no next step, so
+       it reports "chain k forks or breaks" for each of chains 0 to 19. The
+       20 tail stages are reached from no ``scan_in`` and count as scan
+       flops on no chain. The 1-flop pieces also enter the length lists,
+       so the balance and chain-count results fail. The flush cannot
+       catch a missing stage, because it takes its lengths from the same
+       trace.
+     - serious
+     - The check follows each pass-through chain through its engine, as
+       the chain report does. It requires exactly one stage flop on each
+       side, on the chain's clock and beside the notch pins, and leaves
+       chains 0 to 19 out of the balance of the top's own chains. The
+       integration notes give the new lengths, each engine chain plus 2.
+     - Open. The floorplan check on the top's placed set with the stages,
+       and a bad case in ``tests/cases/floorplan_bad`` with one tail stage
+       left out.
+   * - DR-50
+     - A spare scan flip-flop tied as in release 1.1, where
+       ``add_spare_cluster`` ties every input low. ``CLK`` on a tie gives
+       the stitch's error "scan flop has no clock from a port". With
+       ``RESET_B`` low the flop stays in reset and every bit behind it reads
+       0. With ``SCE`` low it never shifts. If the clusters are added after
+       routing, as release 1.1 added them, they come after the stitch and
+       stand on no chain.
+     - serious
+     - Each spare scan flip-flop takes ``D`` from a tie-low cell,
+       ``RESET_B`` from a tie-high cell, ``CLK`` from an ungated
+       ``core_clk`` leaf and ``SCE`` from ``scan_en``. The clusters are
+       added before the placement stitch, which spreads them over the
+       chains (18 more on each engine chain, 12 on each of chains 20 and
+       21). The floorplan check finds a spare in use by its ``D`` or
+       ``RESET_B`` leaving the tie nets, because its clock is no longer on
+       a tie.
+     - Open. The stitch log and chain reports of both levels,
+       ``scripts/scan_shift.py`` on both levels, and the floorplan check.
+   * - DR-51
+     - A metal-only fix that adds state in the ring domain of either level,
+       such as a bit of a ring node. Every spare flip-flop is on a
+       ``core_clk`` chain. Moving one's clock to ``ring_clk`` puts a
+       ``ring_clk`` flop into a ``core_clk`` chain, which the floorplan
+       check rejects as "chain mixes clocks". So the new state falls off
+       the chains again, which is the weakness of DR-47.
+     - minor
+     - Stitch one spare flip-flop pair of each level into its
+       ``ring_clk`` chain (engine chain 4, top chain 22), clocked by
+       ``ring_clk``. Otherwise the plan must say that a ring-domain fix
+       takes a flop outside the chains.
+     - Open. The floorplan check and the chain reports of both levels.
+   * - DR-52
+     - The 11-bit subtraction that left the loop now lies behind the state
+       register on every consumer path. These are the LLR unit's first
+       stage (``bbar`` into a 12-bit add and the group maxima to
+       ``group_q``), the ``clamp8`` of ``abar`` through the write-data
+       multiplexer to ``wdata_q`` of the four 64x64 wrappers, and the
+       bypass register. ``state[0]`` now drives 15 subtractors in each
+       normalized recursion as well as its lanes, on the loop's own net.
+     - minor
+     - None in RTL unless the profile shows these groups failing. The run
+       record of the 2.0 engine names these paths in the profile groups
+       before and after the change.
+     - Open. The engine's sign-off timing at the slow corner on the 2.0
+       routed set, and the profile of endpoints by unit.
+   * - DR-53
+     - Equality of 5357c5b with release 1.2. The engine bench (13 of 13)
+       and the top bench (16 of 16) pass at 7.143 ns. No project proof
+       shows the equality for all inputs, and the equivalence step only
+       compares netlists with the 2.0 RTL. The full miter of the
+       normalized recursions was undecided after 900 s in this review.
+       With ``ACS_LANES`` 4 or 8 the identity also needs ``state`` to hold
+       between the phases of a step. No build uses those widths and no run
+       covers them.
+     - minor
+     - The argument below, with the lane lemma proved. No RTL change.
+     - A proof made for this review and not kept in the repository. It
+       shows lane offset invariance of ``tdec_acs`` (pass, and fail on an
+       unsigned compare) and a miter of the prologue instance (pass). The
+       normalized instances were undecided. The engine and top bench runs
+       listed below.
+   * - DR-54
+     - The four-state check ``tb/tdec_xcheck_tb.sv`` is run by no make
+       target, CI step or sign-off configuration. It runs on the RTL
+       alone, where the engine drives ``scan_out`` low and there are no
+       spare cells. So an unknown on ``scan_out`` from a stage or spare
+       flip-flop after reset is seen by no run. The ``ring_clk`` tail
+       stages take their first edge at 23.3 ns in that bench, about when
+       its checks begin, so a tail stage must be cleared by its reset.
+     - minor
+     - A make target runs the check on the RTL in CI, and on the routed
+       netlists of both levels with the other own checks.
+     - Run by hand for this review on the 2.0 RTL at 7.143 ns: 32,336
+       checks, 0 errors, BENCH PASS. Open for the stages and the
+       netlists.
+   * - SG-1
+     - 150 MHz cannot capture a 512-word SRAM read: at 6.667 ns the read
+       misses by about 0.22 ns before any wire.
+     - critical
+     - The grade is 140 MHz (7.143 ns). The derivation of the limit from
+       the kit's Liberty is not yet in the plan.
+     - Open for the derivation. L14's routed engine meets the 512-word
+       reads at 7.143 ns with the SRAM clocks 0.184 to 0.205 ns ahead and
+       short-setup capture registers (+0.014 ns, flow's extraction).
+   * - SG-2
+     - The engine outline of release 1.2 leaves about 2,000 um2 of cells at
+       62%.
+     - serious
+     - The engine's outline is derived again from 2.0's synthesis.
+     - L14: the floorplan stage derived a core of 1,441.44 x 1,625.40 um
+       from 55,636 cells. The own floorplan check was not run on it.
+   * - SG-3
+     - The top's scan_* budget binds in func, and the far engines' scan
+       paths fail it.
+     - serious
+     - A scan pin stage per pass-through chain, beside the notch pins.
+     - Open: not in the design. L14's top misses by 0.185 ns on these paths
+       (``signoff/pending``, ``tdec_top_layout_setup``).
+   * - SG-4
+     - Folding the patches into ``rtl/`` and ``tb/`` alone breaks the
+       release trees and every target that applied them.
+     - moderate
+     - One commit (``8a99f0f``) folds the patches and removes ``eco/``, the
+       release trees and the 1.x configurations, pointing the targets at
+       ``rtl/`` and ``tb/``.
+     - CI on a clean clone of ``8a99f0f`` (11 steps passed, build ci23).
+   * - SG-5
+     - A 1.x sign-off from its own commit fails the new bench lock.
+     - moderate
+     - 1.x is shown buildable by a layout rebuild with the recorded hashes,
+       and its verdicts are those of runs SO19 to SO26.
+     - R1 (``make pnr-respin`` at ``4a4a6fa``, every hash matched).
 
 **DR-30.** The changed RTL answers an ID read of the top with 0x7DEC0101,
 while ``tb/tdec_top_tb.sv`` keeps ``TOP_ID = 32'h7DEC0100``. Run
@@ -734,3 +886,127 @@ takes ``spare_c08_dff1`` for CONTROL[2], clocks it from
 block. Every other functional flip-flop of the top is a scan flip-flop, so
 this bit and the gates behind it are the only functional logic of the top
 that the scan test cannot reach.
+
+**DR-48.** ``flow/place/scan_stitch.tcl`` builds its clock groups from every
+instance whose master matches ``sg13g2_sdf*``, and splits each group over
+the chains that ``flow/place/tdec_top.tcl`` lists for that clock (20 and 21
+on ``core_clk``, 22 on ``ring_clk``). A head stage of chain 3 swapped in by
+``flow/floorplan/scan_swap.tcl`` is such an instance, so it lands somewhere
+in chain 20 or 21 and its ``SCD`` is connected to the Q net of the flop
+before it. In shift, engine 0's chain 3 then loads chain 20's bits, and
+``scan_in[3]`` reaches only the stage's ``D``. The chain report traces from
+``scan_in[3]`` to no ``SCD`` pin and stops. The stage flops need their own
+treatment in the stitch.
+
+**DR-49.** In ``scripts/check_floorplan.tcl`` the top's chain 3 now
+begins at the head stage, found through its ``SCD`` on the ``scan_in[3]``
+net. The next step, the stage's Q net, holds only the engine's
+``scan_in[3]`` pin, which the check removes as a block, and the loop
+requires exactly one step. The flush (``scripts/scan_shift.py``) reads its
+lengths from ``tdec_top/reports/scan_chains.txt``. That report counts the
+stages when they are present and leaves them out when they are not, so a
+chain built without its stage still passes the flush. Only the top's
+functional timing at ``scan_out`` (SG-3) would then show the miss.
+
+**DR-50.** Release 1.1's cluster has two ``sg13g2_dfrbpq_1`` per cluster,
+with every input, ``CLK`` and ``RESET_B`` included, on a ``tielo`` net. On
+a scan twin the same loop also ties ``SCE`` and ``SCD``. The stitch traces
+``CLK`` through drivers to a port, finds the tie cell and stops with an
+error. If it did not, a flop held in reset would pass 0 to every bit behind
+it, and the flush of that chain would count about half of its bits wrong.
+The engine holds 36 clusters (72 flip-flops) and the top 12 (24). Added
+before the stitch, they spread over the chains by location. The check's
+balance rule (1 plus 1% of the longest chain) holds with 18 more on each
+engine chain and 12 more on each of chains 20 and 21. It would fail if all
+of them went to one chain.
+
+**DR-51.** The spare clusters are stitched only into the ``core_clk``
+chains, because a chain never mixes clocks. The ring nodes of both levels
+hold state on ``ring_clk``, and a fix there is as likely as in the
+registers. One spare pair on each level's ``ring_clk`` chain keeps such a
+fix on a chain.
+
+**DR-52.** Before 5357c5b the LLR unit and the forward-metric write took
+``held`` straight from flip-flops. Now ``metrics[s] = state[s] - state[0]``
+lies in front of the ``bbar`` sums, in front of ``clamp8`` and the 176-bit
+``alpha_flat`` word, and in front of the bypass register. The function is
+unchanged (DR-53). The timing of those endpoints is what changes, and no 2.0
+layout has been timed yet.
+
+**DR-53.** Both lanes and register take the same 16 metrics ``state``. Each
+candidate is ``state[LINK] + g`` modulo 2^11, and ``behind(p, q)`` depends
+only on ``p - q`` modulo 2^11. A common offset ``c = state[0]`` therefore
+leaves the six comparisons and the pick unchanged and adds ``c`` to
+``best``. The register of the new RTL holds the old register's values plus
+one offset, so ``state[s] - state[0]`` equals release 1.2's ``held[s]``
+after every clear, load and step, whatever the spread between states. The
+same holds for the loads from ``forward_init`` (zeros or alpha_N), from
+``prologue_acs`` and from ``circular``. ``bbar``, ``abar``, the alpha_N
+words at addresses 32 to 35 and the LLR sums are therefore bit for bit
+those of release 1.2. A wrap that they can reach is the one they reached
+before, and the model's modulo-maximum check covers it on the cases. With
+16 lanes ``state`` is the only register of the unit. ``make prove-recursion`` proves ``best(metric + c) = best(metric) + c``
+on one ``tdec_acs`` lane for every input, and ``tests/cases/acs_offset_bad``
+shows it failing on a lane with a plain signed compare. A miter of the
+prologue instance (``NORMALIZE`` 0) against release 1.2's passed in the
+review's own run, which is not in the repository. The two normalized miters (``FORWARD`` 1 and 0) had an induction
+step still undecided when the 900 s limit stopped them, and they count as
+not proved.
+
+**DR-54.** No file of the repository besides the bench names
+``tdec_xcheck_tb``. It was built for this review with the simulator, the
+kit's cell and SRAM models and ``+period_ns=7.143``, and it ended "32336
+checks, 0 errors" and BENCH PASS (``build/xcheck/run.log`` of the review's
+clone). In that bench ``ring_clk`` first rises at 23.3 ns and the core-side
+checks start at the third falling ``core_clk`` edge, 21.4 ns. A
+``ring_clk`` tail stage without a reset would be unknown at ``scan_out[4]``
+until its first edge. The stages as described are reset by the
+synchronized reset of their domain, which asserts at once, so they read 0.
+
+The following cases hold. *First and last window, a window boundary in
+each half-iteration, the short last window, the prologue's circulation
+state and the last of eight iterations*: the recursion's outputs are those
+of release 1.2 (DR-53). They are seen in ``tb/tdec_engine_tb.sv
++test=workload`` (512 couples QPSK rate 1/3, 16 windows, ``decode_cycles``
+10,324, ``half_iteration_cycles`` 586), ``+test=8psk`` and ``+test=16qam``
+(586 each), ``+test=back_to_back`` and ``+test=backpressure``, and in
+``tb/tdec_top_tb.sv +test=mixed`` and ``+test=noisy``, whose cases also
+have 56, 212 and 440 couples. *A burst of each modulation*: the same runs.
+*Two engines finishing in the same cycle*: ``tb/tdec_top_tb.sv +test=tie``.
+None of the four changes touches the merge or the result channel. *A core
+reset mid-decode*: ``state`` has no reset, as ``held`` had none. The
+prologue is cleared at each start and the forward and backward recursions
+are loaded before any consumer reads them, so a reset mid-decode leaves
+nothing that the next burst reads. This is seen in ``tb/tdec_engine_tb.sv
++test=core_reset``, ``tb/tdec_top_tb.sv +test=core_reset`` and
+``+test=reset_sweep``. A stage flop that a core reset clears holds no
+function. *X after reset*: ``metrics[0]`` is a constant 0 as before, and
+the four-state check passed (DR-54). *The 7.143 ns clock with the cycle
+budgets unchanged*: the sign-off adds ``+period_ns=7.143`` to every run.
+The half-iteration takes 586 cycles (at most 590), a decode 10,324 (at most
+11,500) and the burst interval 2,484 (``tb/tdec_top_tb.sv +test=workload``,
+at most 2,875). The ring runs (``+test=ring``, ``ring_short``,
+``ring_long``, ``ring_resets``, ``rewrite``, ``test_mode``) pass with the
+higher ratio of ``core_clk`` to ``ring_clk``. The runs are the engine bench,
+13 of 13 items (``build/signoff/eng_bench``), and the top bench, 16 of 16
+(``build/signoff/top_bench``), both on commit 60bbc0a. *Clock domain of
+each stage*: the top's and the engine's constraints put chains 4, 9, 14, 19
+and 22 and each engine's chain 4 on ``ring_clk``. The chain report fails a
+chain whose flops, engine chain included, have more than one clock, so a
+stage on the wrong clock is caught. This is open until a set with the
+stages exists. *Scan capture through the new registers*: with ``SCD`` on
+the ``D`` net a stage captures what it shifts. The head takes
+``scan_in[k]``, so the last bit unloaded after a capture is the pin's value
+at the capture edge. The tail takes the engine's last chain bit, known from
+the load, and a spare captures its tied 0. The engine's stitch keeps a
+synchronizer's first stage off a chain's end, and the tail stage sits
+behind that end. No run shifts through a capture, because
+``scripts/scan_shift.py`` holds ``scan_en`` at 1 throughout. This is open
+until that script, or a second run of it, drops ``scan_en`` for one edge
+after a full load and compares the unloaded bits with those values. *Hold
+of the ``ring_clk`` stages in scan shift*: the head stage at the notch
+feeds engine 0's first ``ring_clk`` flop across about 2.3 mm, with the
+``ring_clk`` tree outside the skew allocation. This is open until the flat
+timing of both levels in ``scan_shift`` at the fast corner. ``make
+prove-counters`` was not run, because none of the four changes touches
+``tdec_regs``.
