@@ -37,6 +37,17 @@ corner). The route check's lines::
     route check: tdec_top setup: FAIL (worst slack -0.185 ns)
     route check: tdec_top hold: PASS (worst slack 0.074 ns)
 
+The routed engine then sat at 61.12% of its core against the plan's 62%,
+which the floorplan check fails (routed utilization within half a point).
+The outline's growth factor was measured again on this layout (954,237 um2
+of cells at the floorplan, 1,041,885 um2 at the finish stage), and both
+levels were laid out once more. That final L14 engine has a core of
+1,433.76 x 1,617.84 um, sits at 61.98% routed, and meets setup by
++0.046 ns and hold by +0.086 ns. The top's outline follows at 11.192 mm2
+(box 4,407.2 x 3,385.9 um), and it misses setup by 0.272 ns on the same
+scan paths, with hold at +0.075 ns. ``make pnr-eco pnr-check`` ended with
+exit code 0, every listed miss pending.
+
 Not run on L14: the sign-off, the own checks (flat timing, clock report,
 scan flush), the hand-off and the pictures. The top's setup miss stands in
 ``signoff/pending`` as ``tdec_top_layout_setup``.
