@@ -28,8 +28,8 @@ cells / cell area                           n/a            66,019 / 1,042,669 um
 The top, laid out on this engine's views, misses setup by 0.185 ns at 7
 endpoints: three ``scan_out`` pins, the ``scan_in`` pins of engines 0, 2 and
 3, and one burst store read bit (-0.01 ns). The scan paths cross about
-2.5 mm from the notch pins with no register, the cause that issue 17 gives
-the scan pin stages for. Hold passes at both levels (route check, fast
+2.5 mm from the notch pins with no register, the cause that the planned scan pin
+stages remove. Hold passes at both levels (route check, fast
 corner). The route check's lines::
 
     route check: tdec_engine setup: PASS (worst slack 0.014 ns)

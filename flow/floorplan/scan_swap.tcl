@@ -16,6 +16,7 @@ foreach inst [$block getInsts] {
     foreach pattern $read_capture_registers {
         if {[string match $pattern $name]} {
             set twin $read_capture_twin
+            break
         }
     }
     set connections {}
