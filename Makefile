@@ -129,6 +129,28 @@ bench-limit:
 	done; \
 	exit $$status
 
+# Four-state check after reset
+# The check holds the outputs of both levels to known values from the release of reset on, on the RTL
+# and on the final netlists, whose stage and spare flip-flops the RTL run can't see.
+XCHECK_OUT = $(BUILD)/xcheck
+XCHECK_PERIOD = 7.143
+define run_xcheck
+	@mkdir -p $(XCHECK_OUT)
+	@echo "xcheck: $(1)"
+	@$(XCHECK) $(KIT_MODELS) $(2) tb/tdec_xcheck_tb.sv +period_ns=$(XCHECK_PERIOD) > $(XCHECK_OUT)/$(1).log 2>&1; \
+		status=$$?; tail -n 2 $(XCHECK_OUT)/$(1).log; \
+		test $$status -eq 0 && grep -qx "BENCH PASS" $(XCHECK_OUT)/$(1).log && ! grep -q "BENCH FAIL" $(XCHECK_OUT)/$(1).log
+endef
+
+.PHONY: xcheck xcheck-netlists
+XCHECK_RTL = $(RTL_tdec_top)
+xcheck:
+	$(call run_xcheck,rtl,$(XCHECK_RTL))
+
+xcheck-netlists:
+	@test -f $(own_engine)/tdec_engine.v -a -f $(own_top)/tdec_top.v || { echo "xcheck: no final netlists in $(BUILD)"; exit 1; }
+	$(call run_xcheck,netlists,$(own_engine)/tdec_engine.v $(own_top)/tdec_top.v)
+
 # Counter proof of the top registers
 # No bench run can count up to 0xFFFFFFFF, so the counter table is proved on the register block.
 PROVE_COUNTERS_OUT = $(BUILD)/prove_counters
@@ -247,7 +269,7 @@ checks-test:
 # Continuous integration
 # It lays out both levels through their final sets. A layout step that the flow does not define fails
 # like any other.
-CI_STEPS = function prove-counters prove-recursion bench-limit synth-engine synth-top $(PNR_CI_TARGETS) early \
+CI_STEPS = function xcheck prove-counters prove-recursion bench-limit synth-engine synth-top $(PNR_CI_TARGETS) early \
 	equivalence-engine equivalence-top $(FLOORPLAN_CHECK_TARGETS)
 
 ci:
