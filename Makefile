@@ -240,6 +240,7 @@ checks:
 		--chains $(BUILD)/tdec_engine/reports/scan_chains.txt --work $(OWN_OUT)/scan_engine || status=1; \
 	$(PYTHON) scripts/scan_shift.py $(own_engine)/tdec_engine.v $(own_top)/tdec_top.v --top tdec_top \
 		--chains $(BUILD)/tdec_top/reports/scan_chains.txt --work $(OWN_OUT)/scan_top || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) xcheck-netlists || status=1; \
 	exit $$status
 
 # Pictures for the documents, drawn from the final sets that a build already holds

@@ -704,9 +704,15 @@ sign-off command gives them.
      - minor
      - A make target runs the check on the RTL in CI, and on the routed
        netlists of both levels with the other own checks.
-     - Run by hand for this review on the 2.0 RTL at 7.143 ns: 32,336
-       checks, 0 errors, BENCH PASS. Open for the stages and the
-       netlists.
+     - ``make xcheck`` runs it on the RTL as a CI step, and ``make
+       xcheck-netlists`` on the final netlists of both levels within
+       ``make checks``. ``tests/cases/xcheck_bad`` resets ``res_valid`` to
+       an unknown value and fails (21 errors). On the routed netlists of
+       build b30 it first failed with 20 errors: ``scan_out`` of the top and
+       of the engine was unknown for the first ten core_clk cycles of reset,
+       because each chain ended on a flip-flop without a reset. The chain
+       stitching now ends each chain on a flip-flop with a reset, and the
+       netlists give 32,336 checks, 0 errors, BENCH PASS (build b30).
    * - SG-1
      - 150 MHz cannot capture a 512-word SRAM read: at 6.667 ns the read
        misses by about 0.22 ns before any wire.

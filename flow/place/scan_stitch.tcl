@@ -169,10 +169,37 @@ foreach clock [dict keys $domains] {
     }
 }
 
-# Stitch each chain, never ending on a synchronizer's first stage
+# Tell whether a flop is cleared by a reset, not held by a tie cell through buffers
+proc has_reset {flop} {
+    set net [[$flop findITerm RESET_B] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin getIoType] eq "OUTPUT"} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 1
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return 0
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+            return 1
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    error "reset of [$flop getName] not traced to its source"
+}
+
+# Stitch each chain, ending on a flop with a reset and never on a synchronizer's first stage
+# A chain that ends on a flop without a reset drives scan_out unknown until its first clocks in reset.
 foreach {index clock members} $chain_list {
     set end [expr {[llength $members] - 1}]
-    while {$end > 0 && [string match $synchronizer_first_stage [[lindex $members $end] getName]]} {
+    while {$end > 0 && ([string match $synchronizer_first_stage [[lindex $members $end] getName]]
+            || ![has_reset [lindex $members $end]])} {
         incr end -1
     }
     if {$end < [llength $members] - 1} {
