@@ -210,6 +210,8 @@ equivalence-top: $(BUILD)/tdec_top/equivalence.pass
 # buffers, channel widths, and a shift through every scan chain.
 SRAM_LEFS = $(foreach size,512x64 512x32 64x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
 OWN_OUT = $(BUILD)/checks
+# The core_clk chains through the engines, each with a pin stage at both ends
+SCAN_STAGED_CHAINS = 0-3,5-8,10-13,15-18
 OWN_ENGINE_SET = $(FINAL_SET)
 OWN_TOP_SET = $(FINAL_SET)
 own_engine = $(BUILD)/tdec_engine/$(OWN_ENGINE_SET)
@@ -239,7 +241,8 @@ checks:
 	$(PYTHON) scripts/scan_shift.py $(own_engine)/tdec_engine.v --top tdec_engine \
 		--chains $(BUILD)/tdec_engine/reports/scan_chains.txt --work $(OWN_OUT)/scan_engine || status=1; \
 	$(PYTHON) scripts/scan_shift.py $(own_engine)/tdec_engine.v $(own_top)/tdec_top.v --top tdec_top \
-		--chains $(BUILD)/tdec_top/reports/scan_chains.txt --work $(OWN_OUT)/scan_top || status=1; \
+		--chains $(BUILD)/tdec_top/reports/scan_chains.txt --staged $(SCAN_STAGED_CHAINS) \
+		--work $(OWN_OUT)/scan_top || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) xcheck-netlists || status=1; \
 	exit $$status
 

@@ -415,22 +415,44 @@ nor observe the clear-on-read bit, and faults on it and on the clear and
 read gates that it feeds are outside the scan test (DR-47).
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, both on the notch edge.
-The lengths are from the layout's chain reports
-(``tdec_top/reports/scan_chains.txt`` and
-``tdec_engine/reports/scan_chains.txt`` of the build, L13).
+Each ``core_clk`` chain through an engine also holds two scan pin stages of the
+top, ``scan_head[15:0]`` after its ``scan_in`` pin and ``scan_tail[15:0]``
+before its ``scan_out`` pin. In release 2.0 the top's 5 ns port budget on the
+scan pins binds in ``func`` as well as in scan shift, which leaves about 1.9 ns
+from the clock to a ``scan_out`` pin at 7.143 ns, and the wire between the far
+engines and the notch pins alone takes 1.4 to 1.6 ns. The layout therefore
+fixes every stage 9 to 25 um from its pin after the first global placement
+(``flow/place/scan_stages.tcl``), so that the long wire lies between two
+flip-flops. A stage takes its scan input from its own D, so it shifts with
+``scan_en`` at 0 or 1, and the placement stitch of chains 20 to 22 leaves it
+out. Stages are reset by ``core_rst_n`` and hold no function, so the
+interface is unchanged. The ``ring_clk`` chains through the engines have no
+stage, because their pin paths keep about 33 ns of slack, and a stage there
+would leave ``scan_out`` unknown until the first ``ring_clk`` edge after reset.
 
-==========================  =========  ======================  ==========  ============
-Chains                      Clock      Through                 Length      Flip-flops
-==========================  =========  ======================  ==========  ============
-0-3, 5-8, 10-13, 15-18      core_clk   engines 0, 1, 2, 3      1,917 each  30,672
-4, 9, 14, 19                ring_clk   engines 0, 1, 2, 3      90 each     360
-20, 21                      core_clk   top                     1,473 each  2,946
-22                          ring_clk   top                     99          99
-==========================  =========  ======================  ==========  ============
+The chain reports (``tdec_top/reports/scan_chains.txt`` and
+``tdec_engine/reports/scan_chains.txt`` of the build) give a line
+``chain I CLOCK LENGTH stages N spares N`` for each chain. LENGTH counts the
+flip-flops of the chain less its stages, spares among them, and a chain shifts
+LENGTH plus its stages bits from pin to pin. The lengths below are from the
+first layout with the stages.
+
+==========================  =========  ======================  ============  ======  ==================
+Chains                      Clock      Through                 Length        Stages  Bits shifted
+==========================  =========  ======================  ============  ======  ==================
+0-3, 5-8, 10-13, 15-18      core_clk   engines 0, 1, 2, 3      1,922, 1,923  2       1,924, 1,925
+4, 9, 14, 19                ring_clk   engines 0, 1, 2, 3      90 each       0       90
+20, 21                      core_clk   top                     1,473, 1,474  0       1,473, 1,474
+22                          ring_clk   top                     99            0       99
+==========================  =========  ======================  ============  ======  ==================
 
 ``scripts/scan_shift.py`` shifted through all 23 chains of the routed
 netlist, and through the 5 chains of one engine alone, in simulation with no
-wrong bit (F4). Only shift is constrained. Capture with ``scan_en`` at 0 and
+wrong bit (F4). It now also takes the chains that must hold stages
+(``SCAN_STAGED_CHAINS`` in the Makefile) and fails when one of them has
+other than two stages or another chain has any, since a missing stage also
+leaves the chain report one bit shorter and the shift alone would pass.
+Only shift is constrained. Capture with ``scan_en`` at 0 and
 ``test_mode`` at 1 is not timed, and no test patterns were made.
 
 The SRAM wrappers (``rtl/common/tdec_sram_*.sv``) tie off the macros' test and

@@ -62,6 +62,7 @@ set targets {
         }
         clock_corner_um 60.0
         chains {core_clk 2 ring_clk 1}
+        chains_through_engines {core_clk 16 ring_clk 4}
         top_signal_layer TopMetal1
         top_supply_layer TopMetal2
     }
@@ -492,7 +493,9 @@ proc next_in_chain {net} {
             if {[scan_flop $inst] && $pin eq "SCD"} {
                 lappend found [list flop $inst]
             } elseif {[[$inst getMaster] isBlock]} {
-                lappend found [list block $inst]
+                if {[$iterm isInputSignal] && [string match scan_in* $pin]} {
+                    lappend found [list block [list $inst $pin]]
+                }
             } elseif {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -552,22 +555,48 @@ if {[llength $spare_flops] > 0} {
 result "every flop a scan flop" [expr {![llength $plain_flops]}] \
     "[dict size $scan_flops] scan flops[expr {[llength $plain_flops] ? ", plain: [lrange $plain_flops 0 5]" : ""}]"
 
+# Engine chains by index, from the engine's own settings
+set engine_chain_clock [apply {{file} {
+    source $file
+    set clocks {}
+    foreach {clock index} $scan_chains {
+        dict set clocks $index $clock
+    }
+    return $clocks
+}} $flow_dir/place/tdec_engine.tcl]
+
+# Distance of a stage's center from its pin
+proc pin_distance {inst bterm} {
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    lassign [box_um [[lindex [$bterm getBPins] 0] getBBox]] px0 py0 px1 py1
+    expr {hypot(($x0 + $x1 - $px0 - $px1) / 2.0, ($y0 + $y1 - $py0 - $py1) / 2.0)}
+}
+
+# Follow every chain from its scan_in, through an engine where it enters one
+# A chain through an engine on core_clk must hold one pin stage before the engine and one after it, on its
+# clock, with the scan input joined to D and within reach of its pin. No other flop of the top may stand
+# on it, and a chain through an engine on ring_clk holds none at all.
 set chained {}
 set lengths {}
 set faults {}
+set through {}
+set through_faults {}
+set stage_count 0
 foreach bterm [$block getBTerms] {
     if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
     set steps [next_in_chain $net]
-    if {[llength $steps] && [lsort -unique [lmap step $steps { lindex $step 0 }]] eq "block"} continue
-    set steps [lsearch -all -inline -not -exact -index 0 $steps block]
     set clocks {}
     set length 0
     set last ""
+    set engine ""
+    set heads {}
+    set tails {}
+    set others {}
     while {1} {
         if {[llength $steps] != 1} {
-            lappend faults "chain $index forks or breaks after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+            lappend faults "chain $index forks or breaks after [expr {$last eq "" ? "scan_in" : $last}]"
             break
         }
         lassign [lindex $steps 0] kind item
@@ -577,25 +606,95 @@ foreach bterm [$block getBTerms] {
             }
             break
         }
+        if {$kind eq "block"} {
+            lassign $item inst pin
+            if {$engine ne "" || ![regexp {^scan_in\[(\d+)\]$} $pin -> inner]} {
+                lappend faults "chain $index enters [$inst getName]/$pin after [expr {$last eq "" ? "scan_in" : $last}]"
+                break
+            }
+            set engine [list $inst $inner]
+            set last "[$inst getName]/scan_out\[$inner\]"
+            set out [$inst findITerm "scan_out\[$inner\]"]
+            if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+                lappend faults "chain $index stops inside [$inst getName]"
+                break
+            }
+            set steps [next_in_chain [$out getNet]]
+            continue
+        }
         if {[dict exists $chained [$item getName]]} {
             lappend faults "chain $index loops at [$item getName]"
             break
         }
         dict set chained [$item getName] $index
-        lappend clocks [clock_port_of [$item findITerm CLK]]
-        incr length
-        set last $item
-        set steps [lsearch -all -inline -not -exact -index 0 [next_in_chain [[$item findITerm Q] getNet]] block]
+        if {[is_scan_stage [$item getName]]} {
+            if {$engine eq ""} {
+                lappend heads $item
+            } else {
+                lappend tails $item
+            }
+        } else {
+            lappend others $item
+            lappend clocks [clock_port_of [$item findITerm CLK]]
+            incr length
+        }
+        set last [$item getName]
+        set steps [next_in_chain [[$item findITerm Q] getNet]]
     }
-    set clocks [lsort -unique $clocks]
-    if {[llength $clocks] != 1} {
-        lappend faults "chain $index mixes clocks $clocks"
+
+    # Judge a chain of the top's own
+    if {$engine eq ""} {
+        foreach stage [concat $heads $tails] {
+            lappend faults "chain $index holds the pin stage [$stage getName] but no engine"
+        }
+        set clocks [lsort -unique $clocks]
+        if {[llength $clocks] != 1} {
+            lappend faults "chain $index mixes clocks $clocks"
+        }
+        if {$last ne "" && [string match $synchronizer_first_stage $last]} {
+            lappend faults "chain $index ends on the synchronizer stage $last"
+        }
+        dict lappend lengths [lindex $clocks 0] $length
+        puts "check: chain $index on $clocks, $length flops"
+        continue
     }
-    if {$last ne "" && [string match $synchronizer_first_stage [$last getName]]} {
-        lappend faults "chain $index ends on the synchronizer stage [$last getName]"
+
+    # Judge a chain through an engine
+    lassign $engine inst inner
+    if {![dict exists $engine_chain_clock $inner]} {
+        lappend through_faults "chain $index enters [$inst getName] on scan_in\[$inner\], which the engine has no chain for"
+        continue
     }
-    dict lappend lengths [lindex $clocks 0] $length
-    puts "check: chain $index on $clocks, $length flops"
+    set clock [dict get $engine_chain_clock $inner]
+    dict incr through $clock
+    foreach flop $others {
+        lappend through_faults "chain $index holds [$flop getName] of the top"
+    }
+    set expected [expr {$clock eq "core_clk" ? 1 : 0}]
+    set detail {}
+    foreach {side stages pin} [list head $heads "scan_in\[$index\]" tail $tails "scan_out\[$index\]"] {
+        if {[llength $stages] != $expected} {
+            lappend through_faults "chain $index on $clock has [llength $stages] $side stages, not $expected"
+        }
+        foreach stage $stages {
+            incr stage_count
+            set stage_clock [clock_port_of [$stage findITerm CLK]]
+            if {$stage_clock ne $clock} {
+                lappend through_faults "[$stage getName] is clocked by '$stage_clock', not $clock"
+            }
+            if {[[$stage findITerm SCD] getNet] ne [[$stage findITerm D] getNet]} {
+                lappend through_faults "[$stage getName] has its scan input apart from D"
+            }
+            set distance [pin_distance $stage [$block findBTerm $pin]]
+            lassign $scan_stage_distance near far
+            if {$distance < $near || $distance > $far} {
+                lappend through_faults [format "%s stands %.1f um from %s, not %.0f to %.0f um" \
+                    [$stage getName] $distance $pin $near $far]
+            }
+            lappend detail [format "%s %.1f um from its pin" $side $distance]
+        }
+    }
+    puts "check: chain $index on $clock through [$inst getName] chain $inner[expr {[llength $detail] ? ", [join $detail {, }]" : ""}]"
 }
 set counts {}
 dict for {clock list} $lengths {
@@ -619,6 +718,15 @@ if {$unchained} {
 }
 result "chains whole, balanced and clean" [expr {![llength $faults]}] \
     [expr {[llength $faults] ? [join [lrange $faults 0 5] "; "] : "[dict size $chained] flops"}]
+if {[dict exists $target chains_through_engines]} {
+    set expected [dict get $target chains_through_engines]
+    if {[lsort -stride 2 $through] ne [lsort -stride 2 $expected]} {
+        lappend through_faults "chains through the engines $through, target $expected"
+    }
+    result "chains through the engines staged" [expr {![llength $through_faults]}] \
+        [expr {[llength $through_faults] ? [join [lrange $through_faults 0 5] "; "] : \
+        "$through, $stage_count pin stages"}]
+}
 
 if {$failures} {
     puts "check: $failures failed"

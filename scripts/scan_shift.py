@@ -9,6 +9,7 @@ import sys
 
 PERIOD_NS = 25.0
 CHECKED_BITS = 64
+STAGES_PER_CHAIN = 2
 HELD_HIGH = ("test_mode", "scan_en", "core_rst_n", "ring_rst_n")
 SRAMS = (
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
@@ -42,16 +43,21 @@ def fail(message):
 
 
 def read_chains(path):
-    """Chains as (index, clock, length), from lines 'chain INDEX CLOCK LENGTH'."""
+    """Chains as (index, clock, length, stages, spares), from lines 'chain INDEX CLOCK LENGTH stages N spares N'.
+
+    LENGTH counts the chain's flip-flops less its pin stages, so a chain shifts LENGTH plus stages bits.
+    """
     chains = []
+    line_form = re.compile(r"chain (\d+) (\S+) (\d+) stages (\d+) spares (\d+)")
     with open(path) as text:
         for number, line in enumerate(text, 1):
-            words = line.split()
-            if not words or words[0].startswith("#"):
+            if not line.strip() or line.startswith("#"):
                 continue
-            if len(words) != 4 or words[0] != "chain" or not words[1].isdigit() or not words[3].isdigit():
+            found = line_form.fullmatch(" ".join(line.split()))
+            if not found:
                 fail(f"{path}:{number}: unparsed line '{line.strip()}'")
-            chains.append((int(words[1]), words[2], int(words[3])))
+            index, clock, length, stages, spares = found.groups()
+            chains.append((int(index), clock, int(length), int(stages), int(spares)))
     if not chains:
         fail(f"{path}: no chains")
     indices = [chain[0] for chain in chains]
@@ -60,6 +66,31 @@ def read_chains(path):
     if min(chain[2] for chain in chains) < 1:
         fail(f"{path}: a chain of no flip-flops")
     return chains
+
+
+def parse_indices(text):
+    """Chain indices from a list such as '0-3,5-8,10'."""
+    indices = set()
+    for part in filter(None, text.split(",")):
+        first, _, last = part.partition("-")
+        if not first.isdigit() or (last and not last.isdigit()):
+            fail(f"unparsed chain list '{text}'")
+        indices.update(range(int(first), int(last or first) + 1))
+    return indices
+
+
+def check_stages(chains, staged):
+    """Each listed chain has one stage at its head and one at its tail, every other chain none."""
+    faults = []
+    for index, _, _, stages, _ in chains:
+        expected = STAGES_PER_CHAIN if index in staged else 0
+        if stages != expected:
+            faults.append(f"chain {index}: {stages} stages, expected {expected}")
+    missing = staged - {chain[0] for chain in chains}
+    if missing:
+        faults.append(f"staged chains {sorted(missing)} are not in the report")
+    if faults:
+        fail("; ".join(faults))
 
 
 def read_ports(paths, top):
@@ -82,21 +113,22 @@ def read_ports(paths, top):
 
 
 def write_testbench(path, top, ports, chains, period):
-    clocks = sorted({clock for _, clock, _ in chains})
+    clocks = sorted({chain[1] for chain in chains})
     for name in clocks + ["scan_in", "scan_out"]:
         if name not in ports:
             fail(f"{top} has no port {name}")
-    for index, _, _ in chains:
+    for index, *_ in chains:
         if index >= ports["scan_in"][1] or index >= ports["scan_out"][1]:
             fail(f"{top} has no scan_in[{index}] or scan_out[{index}]")
-    cycles = max(length for _, _, length in chains) + CHECKED_BITS
+    shifted = [length + stages for _, _, length, stages, _ in chains]
+    cycles = max(shifted) + CHECKED_BITS
     lines = [
         "`timescale 1ns/1ps",
         "module scan_shift_tb;",
         f"  localparam int CHAINS = {len(chains)};",
         f"  localparam int CYCLES = {cycles};",
-        "  localparam int INDEX [CHAINS] = '{" + ", ".join(str(index) for index, _, _ in chains) + "};",
-        "  localparam int LENGTH [CHAINS] = '{" + ", ".join(str(length) for _, _, length in chains) + "};",
+        "  localparam int INDEX [CHAINS] = '{" + ", ".join(str(chain[0]) for chain in chains) + "};",
+        "  localparam int LENGTH [CHAINS] = '{" + ", ".join(str(bits) for bits in shifted) + "};",
         "  logic shift_clock = 1'b0;",
         f"  always #{period / 2.0} shift_clock = ~shift_clock;",
     ]
@@ -175,7 +207,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlists", nargs="+", help="routed netlists, the top's last")
     parser.add_argument("--top", required=True, help="module to shift through")
-    parser.add_argument("--chains", required=True, help="chain report, one 'chain INDEX CLOCK LENGTH' a line")
+    parser.add_argument("--chains", required=True,
+                        help="chain report, one 'chain INDEX CLOCK LENGTH stages N spares N' a line")
+    parser.add_argument("--staged", default="",
+                        help="chains with a pin stage at each end, such as 0-3,5-8; every other chain has none")
     parser.add_argument("--work", required=True, help="build folder for the models and the simulator")
     parser.add_argument("--period", type=float, default=PERIOD_NS, help="shift clock period in ns")
     parser.add_argument("--threads", type=int, default=2)
@@ -194,9 +229,11 @@ def main():
     os.makedirs(work, exist_ok=True)
 
     chains = read_chains(arguments.chains)
+    staged = parse_indices(arguments.staged)
     ports = read_ports(arguments.netlists, arguments.top)
-    for index, clock, length in chains:
-        print(f"scan shift: chain {index} on {clock}, {length} flip-flops")
+    for index, clock, length, stages, spares in chains:
+        print(f"scan shift: chain {index} on {clock}, {length} flip-flops ({spares} spares) and {stages} stages")
+    check_stages(chains, staged)
 
     # Build cell models from Liberty, and empty SRAMs
     # SRAM outputs are left undriven, because no chain passes through a macro and shift never reads one.
@@ -227,18 +264,20 @@ def main():
                 index, length, compared, mismatches = map(int, found.groups())
                 results[index] = (compared, mismatches)
     misses = []
-    for index, clock, length in chains:
+    for index, clock, length, stages, _ in chains:
         if index not in results:
             fail(f"chain {index} missing from the simulation log")
         compared, mismatches = results[index]
         verdict = "ok" if mismatches == 0 and compared >= CHECKED_BITS else "BAD"
-        print(f"scan shift: chain {index} {clock} length {length}: {compared} bits compared, "
+        print(f"scan shift: chain {index} {clock} length {length} stages {stages}: {compared} bits compared, "
               f"{mismatches} wrong, {verdict}")
         if verdict != "ok":
             misses.append(str(index))
     if misses:
         fail(f"chains {', '.join(misses)} did not shift their pattern through")
-    print(f"scan shift: PASS, {len(chains)} chains")
+    stages = sum(chain[3] for chain in chains)
+    flops = sum(chain[2] + chain[3] for chain in chains)
+    print(f"scan shift: PASS, {len(chains)} chains, {stages} stages, {flops} flip-flops shifted")
 
 
 if __name__ == "__main__":

@@ -59,7 +59,7 @@ reason = "bits 31 to 28 of the descriptor are reserved and ignored, as the inter
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps in scan flip-flops and stitches the chains; the RTL leaves scan_in unread and drives scan_out low"
+reason = "the layout flow swaps in scan flip-flops and stitches the chains; in the RTL the engines leave scan_in unread and drive scan_out low, so the top's scan pin stages pass only zeros to scan_out"
 
 # Crossings
 [[crossing]]

@@ -1,7 +1,10 @@
 # Scan chain report
 
 # Trace each chain from its scan_in port to its scan_out port on the final database
-# A chain through an engine counts the engine's own chain of that index, from the engine's report.
+# A chain through an engine counts the engine's own chain of that index, from the engine's report. A line
+# gives the chain's flops less its pin stages, then the stages, then the spare flops among the former. A
+# chain therefore shifts LENGTH plus its stages bits from pin to pin.
+source $flow_dir/floorplan/scan_cells.tcl
 set block [ord::get_db_block]
 
 proc chain_steps {net} {
@@ -65,10 +68,10 @@ if {$level eq "tdec_top"} {
     set text [open $engine_report]
     foreach line [split [read $text] \n] {
         if {[llength $line] == 0} continue
-        if {![regexp {^chain (\d+) (\S+) (\d+)$} $line -> index clock length]} {
+        if {![regexp {^chain (\d+) (\S+) (\d+) stages (\d+) spares (\d+)$} $line -> index clock length stages spares]} {
             error "unparsed line in $engine_report: $line"
         }
-        dict set engine_chains $index [list $clock $length]
+        dict set engine_chains $index [list $clock $length $stages $spares]
     }
     close $text
 }
@@ -82,6 +85,8 @@ foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] { $bterm getName
         error "scan_in\[$index\] is not connected"
     }
     set length 0
+    set stages 0
+    set spares 0
     set clocks {}
     set steps [chain_steps $net]
     while {1} {
@@ -101,15 +106,24 @@ foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] { $bterm getName
             if {![dict exists $engine_chains $inner]} {
                 error "chain $index enters [$inst getName]/$pin, which the engine's report does not list"
             }
-            lassign [dict get $engine_chains $inner] clock inner_length
+            lassign [dict get $engine_chains $inner] clock inner_length inner_stages inner_spares
             incr length $inner_length
+            incr stages $inner_stages
+            incr spares $inner_spares
             lappend clocks $clock
             set out [$inst findITerm "scan_out\[$inner\]"]
             set steps [chain_steps [$out getNet]]
             continue
         }
-        incr length
-        if {$length > 100000} {
+        if {[is_scan_stage [$item getName]]} {
+            incr stages
+        } else {
+            incr length
+        }
+        if {[string match spare_* [$item getName]]} {
+            incr spares
+        }
+        if {$length + $stages > 100000} {
             error "chain $index loops"
         }
         lappend clocks [clock_port_of [$item findITerm CLK]]
@@ -119,7 +133,7 @@ foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] { $bterm getName
     if {[llength $clocks] != 1 || $clocks eq ""} {
         error "chain $index has clocks '$clocks'"
     }
-    lappend lines "chain $index $clocks $length"
+    lappend lines "chain $index $clocks $length stages $stages spares $spares"
 }
 set out [open $level_dir/reports/scan_chains.txt w]
 puts $out [join $lines \n]

@@ -15,3 +15,16 @@ set read_capture_twin sg13g2_sdfbbp_1
 
 # First stages of tdec_sync and tdec_reset_sync, on which no chain may end
 set synchronizer_first_stage {*sync?meta*}
+
+# Scan pin stages of the top, at the head and tail of each core_clk chain through an engine
+# They keep out of the stitch and shift in both modes, since their scan input is joined to D.
+set scan_stage_registers {scan_head* scan_tail*}
+
+proc is_scan_stage {name} {
+    foreach pattern $::scan_stage_registers {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}

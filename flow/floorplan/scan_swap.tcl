@@ -8,6 +8,7 @@ set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 set read_captures 0
+set stages 0
 foreach inst [$block getInsts] {
     set plain [[$inst getMaster] getName]
     if {![dict exists $scan_twins $plain]} continue
@@ -36,9 +37,13 @@ foreach inst [$block getInsts] {
         incr read_captures
     }
     [$scan_flop findITerm SCE] connect $scan_enable
+    if {[is_scan_stage $name]} {
+        [$scan_flop findITerm SCD] connect [dict get $connections D]
+        incr stages
+    }
     incr swapped
 }
-puts "scan flops swapped in: $swapped, $read_captures of them read capture registers"
+puts "scan flops swapped in: $swapped, $read_captures of them read capture registers, $stages scan pin stages"
 
 # Check that no plain flop is left
 foreach inst [$block getInsts] {

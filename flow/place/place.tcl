@@ -9,6 +9,7 @@ source $flow_dir/common/timing.tcl
 
 # Place globally, timing driven
 global_placement -timing_driven -density $place_density
+source $flow_dir/place/scan_stages.tcl
 
 # Stitch the scan chains by location
 source $flow_dir/place/scan_stitch.tcl

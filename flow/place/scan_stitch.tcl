@@ -125,10 +125,11 @@ proc free_scan_output {name} {
     }
 }
 
-# Group the scan flops by clock
+# Group the scan flops by clock, leaving out the pin stages, which stand on the chains through the engines
 set domains {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {[is_scan_stage [$inst getName]]} continue
     set clock [clock_port_of [$inst findITerm CLK]]
     if {$clock eq ""} {
         error "scan flop [$inst getName] has no clock from a port"

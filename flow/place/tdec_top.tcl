@@ -9,3 +9,6 @@ set scan_chains {
     core_clk 21
     ring_clk 22
 }
+
+# Distance of each scan pin stage's center from its pin, in um
+set scan_stage_distance {9.0 25.0}

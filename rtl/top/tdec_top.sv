@@ -81,6 +81,11 @@ module tdec_top (
   logic [7:0]   ring_data [5];
   logic         ring_valid [5];
 
+  // scan pin stages
+  logic [15:0]  scan_head;
+  logic [15:0]  scan_tail;
+  logic [19:0]  engine_scan_out;
+
   // Synchronize the reset releases
   tdec_reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -233,8 +238,8 @@ module tdec_top (
     .ring_out_valid (ring_valid[1]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[4:0]),
-    .scan_out       (scan_out[4:0])
+    .scan_in        ({scan_in[4], scan_head[3:0]}),
+    .scan_out       (engine_scan_out[4:0])
   );
 
   tdec_engine u_engine1 (
@@ -257,8 +262,8 @@ module tdec_top (
     .ring_out_valid (ring_valid[2]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[9:5]),
-    .scan_out       (scan_out[9:5])
+    .scan_in        ({scan_in[9], scan_head[7:4]}),
+    .scan_out       (engine_scan_out[9:5])
   );
 
   tdec_engine u_engine2 (
@@ -281,8 +286,8 @@ module tdec_top (
     .ring_out_valid (ring_valid[3]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[14:10]),
-    .scan_out       (scan_out[14:10])
+    .scan_in        ({scan_in[14], scan_head[11:8]}),
+    .scan_out       (engine_scan_out[14:10])
   );
 
   tdec_engine u_engine3 (
@@ -305,8 +310,8 @@ module tdec_top (
     .ring_out_valid (ring_valid[4]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[19:15]),
-    .scan_out       (scan_out[19:15])
+    .scan_in        ({scan_in[19], scan_head[15:12]}),
+    .scan_out       (engine_scan_out[19:15])
   );
 
   // Register the ring output
@@ -321,6 +326,28 @@ module tdec_top (
   always_ff @(posedge ring_clk) begin
     ring_out_data <= ring_data[4];
   end
+
+  // Stage the core_clk chains through the engines at the notch pins
+  // Each of these chains takes one flop after its scan_in pin and one before its scan_out pin, so
+  // that the pin paths stay short in func at 7.143 ns. The ring_clk chains pass through unstaged.
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      scan_head <= '0;
+      scan_tail <= '0;
+    end else begin
+      for (int engine = 0; engine < 4; engine++) begin
+        scan_head[4 * engine +: 4] <= scan_in[5 * engine +: 4];
+        scan_tail[4 * engine +: 4] <= engine_scan_out[5 * engine +: 4];
+      end
+    end
+  end
+
+  assign scan_out[19:0] = {
+    engine_scan_out[19], scan_tail[15:12],
+    engine_scan_out[14], scan_tail[11:8],
+    engine_scan_out[9],  scan_tail[7:4],
+    engine_scan_out[4],  scan_tail[3:0]
+  };
 
   // Leave the top chains to the layout flow
   assign scan_out[22:20] = 3'b000;

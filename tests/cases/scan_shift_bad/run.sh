@@ -10,10 +10,10 @@ failed=0
 
 # Run one case and compare its exit and its message with the expected ones
 expect() {
-    local name=$1 netlist=$2 chains=$3 status=$4 message=$5
+    local name=$1 netlist=$2 chains=$3 status=$4 message=$5 staged=${6:-}
     local output
     output=$($python scripts/scan_shift.py "$here/$netlist" --top scan_chip --chains "$here/$chains" \
-        --work "$work/$name" 2>&1)
+        --staged "$staged" --work "$work/$name" 2>&1)
     local got=$?
     if { [ "$status" = pass ] && [ $got -eq 0 ]; } || { [ "$status" = fail ] && [ $got -ne 0 ]; }; then
         if grep -q -- "$message" <<< "$output"; then
@@ -27,10 +27,16 @@ expect() {
     failed=$((failed + 1))
 }
 
-expect good scan_chip.v chains.txt pass "scan shift: PASS, 2 chains"
+expect good scan_chip.v chains.txt pass "scan shift: PASS, 2 chains, 0 stages, 5 flip-flops shifted"
 expect cut_chain scan_chip_cut.v chains.txt fail "chains 0 did not shift"
 expect wrong_length scan_chip.v chains_long.txt fail "chains 0 did not shift"
 expect unparsed_report scan_chip.v chains_unparsed.txt fail "unparsed line"
+expect staged scan_staged.v chains_staged.txt pass "scan shift: PASS, 2 chains, 2 stages, 7 flip-flops shifted" 0
+expect stage_missing scan_staged_missing.v chains_staged.txt fail "chains 0 did not shift" 0
+expect stage_crossed scan_staged_crossed.v chains_staged.txt fail "chains 0 did not shift" 0
+expect stage_unreported scan_staged.v chains_staged_short.txt fail "chain 0: 1 stages, expected 2" 0
+expect unstaged_chain scan_chip.v chains.txt fail "chain 0: 0 stages, expected 2" 0
+expect stray_stage scan_staged.v chains_staged.txt fail "chain 0: 2 stages, expected 0"
 
 echo "scan shift tests: $passed passed, $failed failed"
 test $failed -eq 0
