@@ -410,6 +410,42 @@ Metal1 and Metal2 spaces between them, and apart their wells and buried layers n
 between them. The east column, 1,134 - 784 = 350 um wide at the plan's size, is logic from edge to
 edge. Macro halos are 20 um, on four sides where a macro stands inside.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells for a later fix in the metal layers alone. A cluster holds
+two NAND2, a NAND3, two NOR2, a NOR3, an AOI21, an OAI21, an AOI22, two inverters, two buffers, a
+two-input multiplexer and two scan flip-flops (``sg13g2_sdfrbpq_1``). This is the mix of release 1.1,
+with scan flip-flops in place of its plain ones. Every gate input is tied low through five
+``sg13g2_tielo`` cells of at most eight inputs each, and one ``sg13g2_tiehi`` holds the flip-flops'
+``RESET_B`` high. Each flip-flop takes ``D`` from a low tie, ``CLK`` from the ``core_clk`` port's
+net and ``SCE`` from ``scan_en``, and the placement stitch takes it into a ``core_clk`` chain. State
+that a fix adds is therefore on a chain, and the scan flush shifts through every spare. A cluster is
+22 cells and 324.8 um2. The gates and ties are kept from later repair by ``set_dont_touch``, and the
+flip-flops are not, because the clock tree builder must reach them. Instances are named
+``spare_CLUSTER_CELL`` (such as ``spare_c07_dff1``), and tie nets ``spare_CLUSTER_tieN_low`` and
+``spare_CLUSTER_tieN_high``.
+
+Each level gets 1% of its synthesized logic area in clusters, rounded to whole clusters, and the
+engine's outline counts their area at 62% with the logic. Placement adds them after the first global
+placement. Three stand beside the control logic, at the centroid of its cells: two at ``u_ctrl`` and
+one at ``u_ring_node`` in the engine, and two at ``u_regs`` and one at ``u_ring_node`` at the top.
+The rest are shared over a grid of the core (6 x 6 bins in the engine, 8 x 6 at the top) in
+proportion to the logic area of each bin, at the centroid of that logic. Each point then moves to the
+nearest 30 x 30 um square with twice a cluster's area free. ``LEVEL/reports/spares.rpt`` lists the
+point of every cluster.
+
+========  =============  ==========  ==================  ==================
+Level     Logic area     Clusters    Spare flip-flops    Spare area
+========  =============  ==========  ==================  ==================
+engine    954,237 um2    29          58                  9,419 um2, 0.99%
+top       303,747 um2    9           18                  2,923 um2, 0.96%
+========  =============  ==========  ==================  ==================
+
+The figures are from the floorplan and placement logs of the first 7.143 ns layout with spares. There
+the engine's spare flip-flops fell 20, 12, 12 and 14 on chains 0 to 3, and the top's 4 and 14 on
+chains 20 and 21.
+
 Clocks
 ------
 

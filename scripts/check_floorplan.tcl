@@ -527,30 +527,30 @@ proc clock_port_of {iterm} {
     return ""
 }
 
-# Spare flip-flops stand on no chain and are counted apart
-# One that an ECO wired into the logic (its clock off the tie) holds state that no chain reaches.
+# Sort the flops, spares apart
+# A spare flop in use has its D or RESET_B off its cluster's ties.
 set scan_flops {}
 set plain_flops {}
 set spare_flops {}
 set spare_flops_used {}
 foreach cell $cells {
-    if {[scan_flop $cell]} {
-        dict set scan_flops [$cell getName] $cell
-    } elseif {[string match sg13g2_df* [[$cell getMaster] getName]]} {
-        if {[string match spare_* [$cell getName]]} {
-            lappend spare_flops [$cell getName]
-            set clock [[$cell findITerm CLK] getNet]
-            if {$clock ne "NULL" && ![string match spare_*_low [$clock getName]]} {
-                lappend spare_flops_used [$cell getName]
+    set name [$cell getName]
+    if {![scan_flop $cell] && ![string match sg13g2_df* [[$cell getMaster] getName]]} continue
+    if {[string match spare_* $name]} {
+        dict set spare_flops $name $cell
+        foreach {pin tie} {D spare_*_low RESET_B spare_*_high} {
+            set net [[$cell findITerm $pin] getNet]
+            if {$net eq "NULL" || ![string match $tie [$net getName]]} {
+                lappend spare_flops_used $name
+                break
             }
-        } else {
-            lappend plain_flops [$cell getName]
         }
     }
-}
-if {[llength $spare_flops] > 0} {
-    puts "check: [llength $spare_flops] spare flip-flops, on no chain, [llength $spare_flops_used] of them in use\
-        [expr {[llength $spare_flops_used] ? "($spare_flops_used, state that no chain reaches)" : ""}]"
+    if {[scan_flop $cell]} {
+        dict set scan_flops $name $cell
+    } else {
+        lappend plain_flops $name
+    }
 }
 result "every flop a scan flop" [expr {![llength $plain_flops]}] \
     "[dict size $scan_flops] scan flops[expr {[llength $plain_flops] ? ", plain: [lrange $plain_flops 0 5]" : ""}]"
@@ -727,6 +727,26 @@ if {[dict exists $target chains_through_engines]} {
         [expr {[llength $through_faults] ? [join [lrange $through_faults 0 5] "; "] : \
         "$through, $stage_count pin stages"}]
 }
+
+# Spare flops: each one on a chain, so that state added in metal is scanned
+set by_chain {}
+set off_chain {}
+dict for {name cell} $spare_flops {
+    if {[dict exists $chained $name]} {
+        dict incr by_chain [dict get $chained $name]
+    } else {
+        lappend off_chain $name
+    }
+}
+set detail "[dict size $spare_flops] spare flops, [expr {[dict size $spare_flops] - [llength $off_chain]}] on chains"
+if {[dict size $by_chain]} {
+    append detail " ([join [lmap index [lsort -integer [dict keys $by_chain]] { format "chain %d %d" $index [dict get $by_chain $index] }] ", "])"
+}
+if {[llength $off_chain]} {
+    append detail ", on no chain: [lrange [lsort $off_chain] 0 5]"
+}
+append detail ", [llength $spare_flops_used] in use[expr {[llength $spare_flops_used] ? " ([lrange $spare_flops_used 0 5])" : ""}]"
+result "spare flops on chains" [expr {[dict size $spare_flops] > 0 && ![llength $off_chain]}] $detail
 
 if {$failures} {
     puts "check: $failures failed"

@@ -145,9 +145,8 @@ def main():
     if not sizes:
         fail(f"no cell sizes in {lef}")
 
-    # Judge each level on its own
-    # The spare cells serve no logic until a fix connects them, so the limit is judged on the share of the
-    # cell area without them, the larger one. The share with them is printed beside it.
+    # Judge each level on its own, with and without its spare cells
+    # The spare cells serve no logic until a fix connects them, so the share without them is the larger.
     print(f"{'level':<14} {'cell area':<15} {'area um2':>12} {'hold um2':>10} {'delay cells':>12} {'named':>7} "
           f"{'share':>7}")
     misses = []
@@ -156,14 +155,14 @@ def main():
             fail(f"missing file {path}")
         level, total, spare, hold, delay_count, named_count = measure(path, sizes, arguments.prefix)
         for basis, area in (("with_spares", total), ("without_spares", total - spare)):
+            share = 100.0 * hold / area
             print(f"{level:<14} {basis:<15} {area:12.1f} {hold:10.1f} {delay_count:12d} {named_count:7d} "
-                  f"{100.0 * hold / area:6.2f}%")
-        share = 100.0 * hold / (total - spare)
-        if share >= arguments.limit:
-            misses.append(f"{level} {share:.2f}%")
+                  f"{share:6.2f}%")
+            if share >= arguments.limit:
+                misses.append(f"{level} {share:.2f}% {basis.replace('_', ' ')}")
     if misses:
-        fail(f"hold buffers at or above {arguments.limit}% of the cell area without spares: {', '.join(misses)}")
-    print(f"hold buffers: PASS, every level under {arguments.limit}% of its cell area without spares")
+        fail(f"hold buffers at or above {arguments.limit}% of the cell area: {', '.join(misses)}")
+    print(f"hold buffers: PASS, every level under {arguments.limit}% of its cell area with and without spares")
 
 
 if __name__ == "__main__":

@@ -210,16 +210,18 @@ foreach inst $eco_cells {
 puts "picture: [llength $eco_cells] ECO cells"
 
 # Mark the spares that a later ECO wired into the logic
-# A spare in use has an input on a net other than its cluster's tie.
+# A spare in use has an input on a net other than its cluster's ties. The spare flops' clock and scan
+# pins are on the clock tree and the chains from the start, so they do not count.
 set used_color #ff7f00
 set used_spares 0
 foreach inst $spare_cells {
     set used 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {[$iterm isInputSignal] && $net ne "NULL" && ![string match spare_*_low [$net getName]]} {
-            set used 1
-        }
+        if {![$iterm isInputSignal] || $net eq "NULL" || [string match spare_*_low [$net getName]]
+            || [string match spare_*_high [$net getName]]} continue
+        if {[[$iterm getMTerm] getName] in {CLK SCE SCD} && [string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+        set used 1
     }
     if {!$used} continue
     set box [$inst getBBox]

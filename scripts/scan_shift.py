@@ -93,6 +93,37 @@ def check_stages(chains, staged):
         fail("; ".join(faults))
 
 
+def count_spare_flops(paths, top):
+    """Spare scan flip-flops under the top module, each submodule counted once an instance."""
+    modules = {}
+    instance = re.compile(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(")
+    for path in paths:
+        with open(path) as text:
+            source = text.read()
+        for name, body in re.findall(r"^\s*module\s+(\w+)\b(.*?)^\s*endmodule", source, re.S | re.M):
+            cells = []
+            for line in body.splitlines():
+                found = instance.match(line)
+                if found and found.group(1) not in ("module", "input", "output", "inout", "wire", "assign"):
+                    cells.append((found.group(1), found.group(2).lstrip("\\")))
+            modules[name] = cells
+    if top not in modules:
+        fail(f"no module {top} in {' '.join(paths)}")
+
+    def count(name, depth):
+        if depth > 16:
+            fail(f"module {name} nests too deep")
+        total = 0
+        for cell, inst in modules[name]:
+            if cell in modules:
+                total += count(cell, depth + 1)
+            elif cell.startswith("sg13g2_sdf") and inst.rsplit(".", 1)[-1].startswith("spare_"):
+                total += 1
+        return total
+
+    return count(top, 0)
+
+
 def read_ports(paths, top):
     """Ports of the top module as {name: (direction, width)}."""
     for path in paths:
@@ -235,6 +266,15 @@ def main():
         print(f"scan shift: chain {index} on {clock}, {length} flip-flops ({spares} spares) and {stages} stages")
     check_stages(chains, staged)
 
+    # Hold the spare flops of the netlists to those that the chains carry
+    spare_flops = count_spare_flops(arguments.netlists, arguments.top)
+    listed_spares = sum(chain[4] for chain in chains)
+    print(f"scan shift: {spare_flops} spare flip-flops in the netlists, {listed_spares} on the listed chains")
+    if spare_flops > listed_spares:
+        fail(f"{spare_flops - listed_spares} spare flip-flops on no chain")
+    if listed_spares > spare_flops:
+        fail(f"the chain report lists {listed_spares} spare flip-flops, the netlists hold {spare_flops}")
+
     # Build cell models from Liberty, and empty SRAMs
     # SRAM outputs are left undriven, because no chain passes through a macro and shift never reads one.
     script = [f"read_liberty -ignore_miss_func {cell_library}", f"write_verilog -noattr {work}/cells.v", "design -reset"]
@@ -277,7 +317,8 @@ def main():
         fail(f"chains {', '.join(misses)} did not shift their pattern through")
     stages = sum(chain[3] for chain in chains)
     flops = sum(chain[2] + chain[3] for chain in chains)
-    print(f"scan shift: PASS, {len(chains)} chains, {stages} stages, {flops} flip-flops shifted")
+    print(f"scan shift: PASS, {len(chains)} chains, {stages} stages, {flops} flip-flops shifted, "
+          f"{listed_spares} of them spares")
 
 
 if __name__ == "__main__":

@@ -38,6 +38,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
+# Count the spare clusters that placement adds
+# Repair leaves them alone, so the measured growth applies to the logic only.
+set spare_clusters [spare_cluster_count $cell_area]
+set spare_area [expr {$spare_clusters * [spare_cluster_area]}]
+
 # Stack the west column
 # The symbol memory sits on the north edge and the extrinsic pair on the south-west corner. The two
 # back-to-back forward-metric blocks stand upright between them, halfway up, and split the west part
@@ -97,7 +102,7 @@ proc keepouts {places core} {
 # Size the core
 # The keep-outs do not depend on the outline while the bands stay open, so a first guess and two passes
 # settle it.
-set free_area [expr {$cell_area * (1.0 + $cell_growth) / $utilization}]
+set free_area [expr {($cell_area * (1.0 + $cell_growth) + $spare_area) / $utilization}]
 set core_area [expr {2.0 * $free_area}]
 for {set pass 0} {$pass < 3} {incr pass} {
     set core_width [snap [expr {sqrt($core_area / $aspect)}] $site_width]
@@ -116,8 +121,9 @@ set margin_x [snap $core_margin $site_width]
 set margin_y [snap $core_margin $row_height]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "engine cell area %.0f um2, keep-outs %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, east column %.0f um" \
-    $cell_area $keepout_area $core_width $core_height $die_width $die_height [expr {$core_width - $symbol_width}]]
+puts [format "engine cell area %.0f um2 and %d spare clusters of %.0f um2, keep-outs %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, east column %.0f um" \
+    $cell_area $spare_clusters $spare_area $keepout_area $core_width $core_height $die_width $die_height \
+    [expr {$core_width - $symbol_width}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \

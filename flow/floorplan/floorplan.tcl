@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. common setup.tcl]
 source $flow_dir/common/stage.tcl
 source $flow_dir/floorplan/macros.tcl
 source $flow_dir/floorplan/scan_cells.tcl
+source $flow_dir/floorplan/spare_cells.tcl
 source $flow_dir/floorplan/$level.tcl
 
 # Read the netlist

@@ -4,7 +4,8 @@
 # The core is sized from the synthesized cell area, flops counted as scan flops, grown by the share that
 # the clock tree and repair add. The growth is measured on a routed engine at 7.143 ns: 1,041,885 um2 of
 # cells in the finish report against 954,237 um2 in the floorplan log of the same run (layout run L14),
-# so that the finished engine sits at the planned 62% of the core less macros and halos.
+# so that the finished engine sits at the planned 62% of the core less macros and halos. L14 had no
+# spare cells, so both figures are of the logic alone, and the spares are added to the outline apart.
 set utilization 0.62
 set floorplan_cell_area 954237.0
 set routed_cell_area 1041885.0

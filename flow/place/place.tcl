@@ -3,17 +3,30 @@
 source [file join [file dirname [info script]] .. common setup.tcl]
 source $flow_dir/common/stage.tcl
 source $flow_dir/floorplan/scan_cells.tcl
+source $flow_dir/floorplan/spare_cells.tcl
 source $flow_dir/place/$level.tcl
 read_db $level_dir/pdn.odb
 source $flow_dir/common/timing.tcl
+
+# Size the spare clusters from the logic as synthesized, as the floorplan did
+# Timing-driven global placement keeps some of its buffers, so the area after it is larger.
+set spare_clusters [spare_cluster_count [spare_logic_area]]
 
 # Place globally, timing driven
 global_placement -timing_driven -density $place_density
 source $flow_dir/place/scan_stages.tcl
 
+# Add the spare clusters ahead of the stitch, which takes their flops into the chains
+source $flow_dir/place/spares.tcl
+
 # Stitch the scan chains by location
 source $flow_dir/place/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
+
+# Free the spares for legalization
+foreach inst $spare_insts {
+    $inst setPlacementStatus PLACED
+}
 
 # Buffer every port that switches
 # The buffer command leaves out inputs that it takes for constant, so any input still wired straight to

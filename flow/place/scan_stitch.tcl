@@ -214,5 +214,6 @@ foreach {index clock members} $chain_list {
     }
     free_scan_output "scan_out\[$index\]"
     [$block findBTerm "scan_out\[$index\]"] connect $previous
-    puts "scan: chain $index on $clock, [llength $members] flops, ends on [[lindex $members end] getName]"
+    set spares [llength [lsearch -all [lmap flop $members { $flop getName }] spare_*]]
+    puts "scan: chain $index on $clock, [llength $members] flops, $spares spares, ends on [[lindex $members end] getName]"
 }

@@ -12,3 +12,13 @@ set scan_chains {
 
 # Distance of each scan pin stage's center from its pin, in um
 set scan_stage_distance {9.0 25.0}
+
+# Spare clusters: two beside the registers and one beside the ring node, the rest on a grid by logic area
+set spare_control {u_regs 2 u_ring_node 1}
+set spare_bins_x 8
+set spare_bins_y 6
+
+# Room for a cluster: free row area of a square of tiles, in cluster areas, tile size in um
+set spare_tile 10.0
+set spare_span 3
+set spare_room 2.0

@@ -27,11 +27,14 @@ expect() {
     failed=$((failed + 1))
 }
 
-expect good scan_chip.v chains.txt pass "scan shift: PASS, 2 chains, 0 stages, 5 flip-flops shifted"
+expect good scan_chip.v chains.txt pass "scan shift: PASS, 2 chains, 0 stages, 6 flip-flops shifted, 1 of them spares"
 expect cut_chain scan_chip_cut.v chains.txt fail "chains 0 did not shift"
 expect wrong_length scan_chip.v chains_long.txt fail "chains 0 did not shift"
 expect unparsed_report scan_chip.v chains_unparsed.txt fail "unparsed line"
-expect staged scan_staged.v chains_staged.txt pass "scan shift: PASS, 2 chains, 2 stages, 7 flip-flops shifted" 0
+expect report_without_spares scan_chip.v chains_no_spares.txt fail "unparsed line"
+expect spare_off_chain scan_chip_spare.v chains.txt fail "1 spare flip-flops on no chain"
+expect spares_overstated scan_chip.v chains_spares.txt fail "lists 2 spare flip-flops, the netlists hold 1"
+expect staged scan_staged.v chains_staged.txt pass "scan shift: PASS, 2 chains, 2 stages, 7 flip-flops shifted, 0 of them spares" 0
 expect stage_missing scan_staged_missing.v chains_staged.txt fail "chains 0 did not shift" 0
 expect stage_crossed scan_staged_crossed.v chains_staged.txt fail "chains 0 did not shift" 0
 expect stage_unreported scan_staged.v chains_staged_short.txt fail "chain 0: 1 stages, expected 2" 0
