@@ -27,49 +27,74 @@ proc load_count {net} {
 
 # Hang each SRAM on the register tree where it runs closest to the planned advance
 # The nets tried are those into and out of the leaves of its own registers, with room for one more
-# load, the sixteen nearest first. Each is timed on placement estimates.
-proc hook_sram_clocks {unhooked max_fanout advance_aim advance_limit} {
+# load, the sixteen nearest first. One buffer's delay can fall short of the aim, so the nets one stage
+# further up are tried too, each through a buffer of the SRAM's own beside its clock pin. Each is
+# timed on placement estimates.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc input_net_of {inst} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+        return ""
+    }
+    set net [$input getNet]
+    expr {$net eq "NULL" ? "" : $net}
+}
+
+proc nearest_nets {nets max_fanout pin_x pin_y} {
+    set candidates {}
+    foreach net $nets {
+        if {[load_count $net] >= $max_fanout} continue
+        lassign [[driver_of $net] getLocation] x y
+        lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
+    }
+    lmap entry [lrange [lsort -real -index 0 $candidates] 0 15] { lindex $entry 1 }
+}
+
+proc hook_sram_clocks {unhooked max_fanout advance_aim advance_limit buffer_cell} {
     set block [ord::get_db_block]
+    set buffer_master [[ord::get_db] findMaster $buffer_cell]
     foreach {inst clock_net} $unhooked {
         set pin [$inst findITerm A_CLK]
         set box [$pin getBBox]
         set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
         set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+        # Collect the leaf nets of its registers, the nets above them and the nets above those
         set register_sum 0.0
-        set nets {}
+        set direct {}
+        set upper {}
         set registers [sram_registers $inst]
         foreach name $registers {
             set clock_pin [[$block findInst $name] findITerm CLK]
             set register_sum [expr {$register_sum + [clock_arrival $name/CLK]}]
-            foreach iterm [[$clock_pin getNet] getITerms] {
-                if {![$iterm isOutputSignal]} continue
-                set leaf [$iterm getInst]
-                dict set nets [[$clock_pin getNet] getName] $leaf
-                set input [$leaf findITerm A]
-                if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-                    set parent ""
-                    foreach other [[$input getNet] getITerms] {
-                        if {[$other isOutputSignal]} { set parent [$other getInst] }
-                    }
-                    if {$parent ne ""} {
-                        dict set nets [[$input getNet] getName] $parent
-                    }
-                }
+            set leaf_net [$clock_pin getNet]
+            dict set direct [$leaf_net getName] 1
+            set parent_net [input_net_of [driver_of $leaf_net]]
+            if {$parent_net eq "" || [driver_of $parent_net] eq ""} continue
+            dict set direct [$parent_net getName] 1
+            set upper_net [input_net_of [driver_of $parent_net]]
+            if {$upper_net ne "" && [driver_of $upper_net] ne ""} {
+                dict set upper [$upper_net getName] 1
             }
         }
         set register_arrival [expr {$register_sum / [llength $registers]}]
-        set candidates {}
-        dict for {name driver} $nets {
-            set net [$block findNet $name]
-            if {[load_count $net] >= $max_fanout} continue
-            lassign [$driver getLocation] x y
-            lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
-        }
+        set direct_nets [nearest_nets [lmap name [dict keys $direct] { $block findNet $name }] $max_fanout $pin_x $pin_y]
+        set upper_nets [nearest_nets [lmap name [dict keys $upper] { $block findNet $name }] $max_fanout $pin_x $pin_y]
+
+        # Time each net straight on the pin
         set best ""
+        set best_buffered 0
         set best_miss 1e9
         set tried {}
-        foreach entry [lrange [lsort -real -index 0 $candidates] 0 15] {
-            set net [lindex $entry 1]
+        foreach net $direct_nets {
             $pin connect $net
             estimate_parasitics -placement
             set advance [expr {$register_arrival - [clock_arrival [$inst getName]/A_CLK]}]
@@ -81,11 +106,45 @@ proc hook_sram_clocks {unhooked max_fanout advance_aim advance_limit} {
                 set best_miss [expr {abs($advance - $advance_aim)}]
             }
         }
+
+        # Time each net one stage up through the SRAM's own buffer
+        set buffer_name "[string map {. _} [$inst getName]]_clock_buffer"
+        set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+        $buffer setLocation $pin_x $pin_y
+        $buffer setPlacementStatus PLACED
+        set buffer_net [odb::dbNet_create $block "${buffer_name}_net"]
+        $buffer_net setSigType CLOCK
+        [$buffer findITerm X] connect $buffer_net
+        $pin connect $buffer_net
+        foreach net $upper_nets {
+            [$buffer findITerm A] connect $net
+            estimate_parasitics -placement
+            set advance [expr {$register_arrival - [clock_arrival [$inst getName]/A_CLK]}]
+            [$buffer findITerm A] disconnect
+            lappend tried "[format %.3f $advance]b"
+            if {$advance < 0.0 || $advance > $advance_limit} continue
+            if {abs($advance - $advance_aim) < $best_miss} {
+                set best $net
+                set best_buffered 1
+                set best_miss [expr {abs($advance - $advance_aim)}]
+            }
+        }
+        $pin disconnect
+
+        # Keep the best, and the buffer only where it is used
         if {$best eq ""} {
             error "no net of the register tree clocks [$inst getName] 0 to $advance_limit ns ahead (tried $tried)"
         }
-        $pin connect $best
-        puts "sram clock: [$inst getName] on [$best getName]"
+        if {$best_buffered} {
+            [$buffer findITerm A] connect $best
+            $pin connect $buffer_net
+            puts "sram clock: [$inst getName] on [$best getName] through $buffer_name (tried $tried)"
+        } else {
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $buffer_net
+            $pin connect $best
+            puts "sram clock: [$inst getName] on [$best getName] (tried $tried)"
+        }
     }
     estimate_parasitics -placement
 }

@@ -16,5 +16,8 @@ set sram_advance 0.3
 set sram_advance_aim 0.25
 set sram_advance_hung 0.28
 
+# Buffer of an SRAM's own, where it hangs one stage further up the tree
+set sram_clock_buffer sg13g2_buf_2
+
 # Keep extra hold slack into the SRAMs
 set hold_margin 0.1

@@ -16,6 +16,9 @@ set sram_advance 0.3
 set sram_advance_aim 0.25
 set sram_advance_hung 0.28
 
+# Buffer of an SRAM's own, where it hangs one stage further up the tree
+set sram_clock_buffer sg13g2_buf_2
+
 # Keep extra hold slack
 # Less than the engine's margin: the burst store's early clock already covers its data pins, and 0.1 ns
 # put the top's hold cells at 2.1% of its cell area. At 0.05 the ring inputs missed hold by 2 ps in flat
