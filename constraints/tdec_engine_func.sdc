@@ -17,38 +17,42 @@ set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 
 # Dispatch from the top
+# Minimum delays are negative where the engine's own wire to its first register holds the data, so the
+# top may change an input just before the engine's clock and may capture an output just after it.
 set dispatch [get_ports {disp_valid disp_last disp_data[*]}]
-set_input_delay {*}$core_outside -max 5.0 $dispatch
-set_input_delay {*}$core_outside -min 0.0 $dispatch
-set_output_delay {*}$core_outside -max 5.0 [get_ports disp_ready]
-set_output_delay {*}$core_outside -min 0.0 [get_ports disp_ready]
+set_input_delay {*}$core_outside -max 4.3 $dispatch
+set_input_delay {*}$core_outside -min -0.05 $dispatch
+set_output_delay {*}$core_outside -max 4.3 [get_ports disp_ready]
+set_output_delay {*}$core_outside -min -0.1 [get_ports disp_ready]
 
 # Result to the merge
 set result [get_ports {res_valid res_last res_status res_data[*]}]
-set_output_delay {*}$core_outside -max 5.0 $result
-set_output_delay {*}$core_outside -min 0.0 $result
-set_input_delay {*}$core_outside -max 5.0 [get_ports res_ready]
-set_input_delay {*}$core_outside -min 0.0 [get_ports res_ready]
+set_output_delay {*}$core_outside -max 4.3 $result
+set_output_delay {*}$core_outside -min -0.1 $result
+set_input_delay {*}$core_outside -max 4.3 [get_ports res_ready]
+set_input_delay {*}$core_outside -min -0.05 [get_ports res_ready]
 
 # Register ring
 set ring_in [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_out [get_ports {ring_out_valid ring_out_data[*]}]
-set_input_delay {*}$ring_outside -max 18.0 $ring_in
-set_input_delay {*}$ring_outside -min 0.0 $ring_in
-set_output_delay {*}$ring_outside -max 18.0 $ring_out
-set_output_delay {*}$ring_outside -min 0.0 $ring_out
+set_input_delay {*}$ring_outside -max 22.0 $ring_in
+set_input_delay {*}$ring_outside -min -0.05 $ring_in
+set_output_delay {*}$ring_outside -max 22.0 $ring_out
+set_output_delay {*}$ring_outside -min -0.1 $ring_out
 
-# Scan chains, the last one on ring_clk
+# Scan chains on core_clk, launched and captured by the top's scan stages at the notch
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_input_delay {*}$core_outside -max 5.0 $core_scan_in
-set_input_delay {*}$core_outside -min 0.0 $core_scan_in
-set_output_delay {*}$core_outside -max 5.0 $core_scan_out
-set_output_delay {*}$core_outside -min 0.0 $core_scan_out
-set_input_delay {*}$ring_outside -max 5.0 [get_ports {scan_in[4]}]
-set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[4]}]
-set_output_delay {*}$ring_outside -max 5.0 [get_ports {scan_out[4]}]
-set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[4]}]
+set_input_delay {*}$core_outside -max 2.4 $core_scan_in
+set_input_delay {*}$core_outside -min -0.05 $core_scan_in
+set_output_delay {*}$core_outside -max 2.6 $core_scan_out
+set_output_delay {*}$core_outside -min -0.1 $core_scan_out
+
+# Scan chain on ring_clk, passed straight from the top's pins
+set_input_delay {*}$ring_outside -max 8.6 [get_ports {scan_in[4]}]
+set_input_delay {*}$ring_outside -min -0.05 [get_ports {scan_in[4]}]
+set_output_delay {*}$ring_outside -max 8.6 [get_ports {scan_out[4]}]
+set_output_delay {*}$ring_outside -min -0.1 [get_ports {scan_out[4]}]
 
 # Resets
 # Bound the asynchronous core reset to its synchronizer, which times its release.

@@ -169,7 +169,7 @@ every other port                                            either     5 ns     
 ==========================================================  =========  ==========  ==================
 
 The resets are asynchronous inputs. In functional mode the path from each
-reset pin to the synchronizers of every level is bounded to 7.81 ns and has no
+reset pin to the synchronizers of every level is bounded to 7.143 ns and has no
 hold check.
 
 In scan shift the crossings between the two clocks are bounded to one shift
@@ -180,7 +180,7 @@ bypass while ``test_mode`` is 1.
 Clocks
 ------
 
-``core_clk`` (128 MHz, 7.81 ns) enters at the northernmost pin of the notch
+``core_clk`` (140 MHz, 7.143 ns) enters at the northernmost pin of the notch
 column, next to the inner corner, and ``ring_clk`` (25 MHz, 40 ns,
 asynchronous to ``core_clk``) just below it. In scan shift both run at 25 ns.
 The top builds one ``core_clk`` tree from the pin, matched so that all four
@@ -225,82 +225,130 @@ sign-off's RC corners. The typical corner was not reported.
 Engine port budgets
 -------------------
 
-The hand-off's budget tables (``port_budgets_slow.txt`` and
-``port_budgets_fast.txt``) split each engine port's path between the engine
-and the top, and measure each side on flat timing of both levels of release
-1.2. Each port is judged in the mode in which it carries data, and each row
-of the tables names that mode. The dispatch, result and ring ports are judged
-in functional mode. The scan ports (``scan_in`` and ``scan_out``) are judged
-in scan shift, the only mode in which they shift, against the engine's scan
-shift constraints (``constraints/tdec_engine_scan_shift.sdc``): 25 ns on
-both clocks and 5 ns of input and output delay. ``scan_en`` and
-``test_mode`` are held constant in each mode and have no budget. The budget
-step fails when a clock period of the engine's written constraints differs
-from the specification's limit for that mode, or a port delay from the
-sign-off's port budgets (``signoff/tdec_engine.toml``).
+Every engine port runs straight into a register or out of one, so each port's
+path is split between the engine and the top. The engine's constraints
+(``constraints/tdec_engine_func.sdc`` and
+``constraints/tdec_engine_scan_shift.sdc``) carry the split as input and
+output delays, counted from the clock arrival at the engine's own reference
+register. The top's share is what the top needs at the worst engine: its own
+pin budget plus the wire from its pin, where the path passes straight from a
+pin of the top, or the clock-to-output or setup of its flip-flop plus the
+wire, where the top launches or captures the data. The engine keeps the rest
+of the period less the 0.23 ns setup uncertainty, which must cover its path
+from the pin to its first register or from its last register to the pin.
 
-Each budget counts from the clock at the engine's own reference register,
-whose arrival is given below. For an input the budget is the latest arrival
-at the engine's pin that the engine's constraints allow. For an output it is
-the earliest time at which the top may require the data at the pin. A margin
-is positive where the layout keeps within the budget, and the table gives the
-worst of the four engines. Every minimum budget is 0 ns. The figures are from
-``make handoff`` on release 1.2's sets of build b21 (runs SO21 to SO24).
+====================  =====  =========  ================  =========  ==========  ==========  ==========
+Ports                 Dir    Clock      Top side          Top need   Engine      Max delay   Min delay
+                                                                     need
+====================  =====  =========  ================  =========  ==========  ==========  ==========
+``disp_*``,           in     core_clk   band register     3.266 ns   1.626 ns    4.3 ns      -0.05 ns
+``res_ready``
+``disp_ready``,       out    core_clk   merge register    1.933 ns   0.877 ns    4.3 ns      -0.1 ns
+``res_*``
+``ring_in_*``         in     ring_clk   ring register     2.443 ns   0.638 ns    22 ns       -0.05 ns
+``ring_out_*``        out    ring_clk   ring register     2.263 ns   0.946 ns    22 ns       -0.1 ns
+``scan_in[3:0]``      in     core_clk   scan stage at     about      1.348 ns    2.4 ns      -0.05 ns
+                                        the notch         1.3 ns
+``scan_out[3:0]``     out    core_clk   scan stage at     about      1.380 ns    2.6 ns      -0.1 ns
+                                        the notch         1.5 ns
+``scan_in[4]``        in     ring_clk   top pin, 5 ns     6.504 ns   0.656 ns    8.6 ns      -0.05 ns
+``scan_out[4]``       out    ring_clk   top pin, 5 ns     7.511 ns   0.952 ns    8.6 ns      -0.1 ns
+``core_rst_n``        in     core_clk   top pin, 5 ns     6.833 ns   4.987 ns    8.6 ns      -0.05 ns
+(scan shift)
+``ring_rst_n``        in     ring_clk   top pin, 5 ns     6.876 ns   1.386 ns    8.6 ns      0 ns
+(scan shift)
+====================  =====  =========  ================  =========  ==========  ==========  ==========
 
-====================  =====  =========  ==========  =====  ===========  ======================  ==================
-Port group            Dir    Clock      Mode        Bits   Max budget   Late margin,            Early margin,
-                                                                        slow / fast             slow / fast
-====================  =====  =========  ==========  =====  ===========  ======================  ==================
-``disp_data``         in     core_clk   func        64     5.0 ns       2.130 / 3.844           0.824 / 0.338
-``disp_last``         in     core_clk   func        1      5.0 ns       2.909 / 4.094           1.272 / 0.490
-``disp_valid``        in     core_clk   func        1      5.0 ns       3.210 / 4.243           0.230 / 0.106
-``res_ready``         in     core_clk   func        1      5.0 ns       2.987 / 4.162           0.248 / 0.114
-``ring_in_data``      in     ring_clk   func        8      18.0 ns      15.681 / 17.031         0.414 / 0.167
-``ring_in_valid``     in     ring_clk   func        1      18.0 ns      15.982 / 17.153         0.425 / 0.171
-``disp_ready``        out    core_clk   func        1      2.81 ns      3.034 / 4.077           0.327 / 0.074
-``res_data``          out    core_clk   func        32     2.81 ns      2.879 / 4.014           0.078 / 0.029
-``res_last``          out    core_clk   func        1      2.81 ns      3.272 / 4.154           0.095 / 0.030
-``res_status``        out    core_clk   func        1      2.81 ns      3.395 / 4.217           0.195 / 0.071
-``res_valid``         out    core_clk   func        1      2.81 ns      3.223 / 4.157           0.245 / 0.081
-``ring_out_data``     out    ring_clk   func        8      22.0 ns      15.814 / 16.976         0.409 / 0.132
-``ring_out_valid``    out    ring_clk   func        1      22.0 ns      16.173 / 17.123         0.412 / 0.132
-``scan_in``           in     core_clk   scan_shift  4      5.0 ns       **-1.059 / -0.477**     0.130 / 0.060
-``scan_in``           in     ring_clk   scan_shift  1      5.0 ns       **-1.324 / -0.574**     0.387 / 0.147
-``scan_out``          out    core_clk   scan_shift  4      20.0 ns      **-1.576 / -0.794**     0.282 / 0.002
-``scan_out``          out    ring_clk   scan_shift  1      20.0 ns      **-1.454 / -0.749**     0.238 / 0.061
-====================  =====  =========  ==========  =====  ===========  ======================  ==================
+The top's needs are the hand-off budget step's latest arrivals (inputs) and
+the period less the earliest required times (outputs) at the slow corner on
+the routed sets of layout L14, the worst of the four engines. The engine's
+needs come from the engine's own routed timing of L14 with the earlier
+constraints, as the period less the uncertainty, the earlier delay and the
+port path's slack. The figures of both modes are the same except for the
+resets, which have input delays in scan shift alone. In functional mode a
+reset is bounded to 7.143 ns from the top's pin to each synchronizer
+instead. Ports that the top drives from its own registers keep the
+functional split in scan shift. At 25 ns it leaves the engine at least
+1.8 ns beyond its need on the ring ports.
 
-The scan ports miss their late scan shift budgets at both corners, by up to
-1.576 ns. The top's scan shift constraints give its scan pins 5 ns of
-external delay, which is the whole top share of these paths in either mode,
-so the wire from the pin to each engine has no share left. The paths through
-these ports are timed flat and pass in both modes (F4), so the miss lies in
-the split of the budget.
+The ``core_clk`` scan splits assume the top's scan stages: each
+``core_clk`` chain that passes through an engine gets a flip-flop of the top
+beside the notch pins at its head and at its tail, so the engine's
+``scan_in[3:0]`` are launched and its ``scan_out[3:0]`` captured by top
+flip-flops near the notch. On L14 the wire from the notch pins to the engines
+takes 0.52 to 0.65 ns in and 0.64 to 0.74 ns out at the slow corner, and a
+stage's clock-to-output (about 0.4 ns) or setup (about 0.3 ns), the 0.23 ns
+uncertainty on outputs and up to 0.25 ns of skew within the top bring the top
+to the needs above. The ``ring_clk`` chain (``scan_in[4]``, ``scan_out[4]``)
+and both resets pass straight from the top's pins, which keep 5 ns of the
+period outside the block, so their split is the pin's 5 ns, the wire (up to
+2.28 ns from engine 0 to its ``scan_out`` pin) and about 1.1 ns of margin.
 
-The core_clk scan rows moved by up to 0.147 ns from release 1.1's (the same
-step on release 1.1's sets of build b21 gave -1.582 / -0.791 ns late and
-0.135 / -0.003 ns early at ``scan_out``), although the respin touched none of
-these paths. The flat session's constraints count the ports' external delays
-from a register at the mean ``core_clk`` arrival over both levels (the
-sign-off's ``at_mean_arrival``), and with the CONTROL[2] flip-flop as a new
-sink that reference moved from a flip-flop of engine 0's window buffer to
-``u_engine1/u_ring_node.ack`` (the paths' reports, build b21). That register's clock path
-shares more of the tree with the ports' paths, so the clock reconvergence
-credit of the ``scan_out`` path of engine 1 rose from 0.028 to 0.168 ns at the
-slow corner. ``scan_out``'s early margin at the fast corner, -0.003 ns in
-release 1.1, is now +0.002 ns for this reason alone. The dispatch,
-result and ring ports keep within their budgets at both corners, with at
-least 0.029 ns of early margin. The reference arrivals below are the same in
-both modes.
+A minimum delay is negative where the engine's own path from its pin holds
+the data: at the fast corner the engine's hold slack on its port paths was at
+least 0.103 ns on inputs and 0.150 ns on outputs with minimum delays of 0
+(L14). The top then may change an input up to 0.05 ns before the engine's
+reference clock and may capture an output up to 0.1 ns after it. The ring
+reset keeps 0, because its path to the ring synchronizer's clear held only
+0.086 ns.
 
-==========  ===================================  ========  ========  ===============
-Clock       Engine reference register            Slow      Fast      Run
-==========  ===================================  ========  ========  ===============
-core_clk    ``u_load.u_sym_mem.wdata_q[6]``      2.184 to  0.983 to  hand-off
-                                                 2.230 ns  0.990 ns
-ring_clk    ``u_ring_node.frame_data[22]``       1.167 to  0.521 to  hand-off
-                                                 1.214 ns  0.558 ns
-==========  ===================================  ========  ========  ===============
+``signoff/tdec_engine.toml`` holds each bus's least top share, as the
+sign-off's port budget check wants it. That check holds a whole bus to one
+table, so ``scan_in`` and ``scan_out`` carry the ``core_clk`` chains' figures
+there, and bit 4's larger delays in the constraints keep within it. The
+hand-off's budget step (``flow/handoff/budgets.tcl``) fails when a delay of
+the engine's written constraints leaves the top less than that share, when a
+port with a budget has no delay, when a clock period differs from the
+specification's limit, or, in functional mode, from the goal
+``period_core_clk_ns`` of 7.143 ns, and when a port group is untimed at any
+engine. It then measures every port that a mode's constraints give a delay,
+in that mode, at each engine on flat timing of both levels
+(``port_budgets_slow.txt`` and ``port_budgets_fast.txt``). For an input the
+late budget is the maximum input delay and the early budget the minimum. For
+an output the late budget is the period less the maximum output delay, the
+earliest time at which the top may require the data, and the early budget
+the negative minimum delay. A margin is positive where the layout keeps
+within the budget.
+
+The table below gives the worst margin of the four engines. It comes from
+``make handoff`` with these constraints on the routed sets of layout L14,
+which were laid out with the earlier engine constraints, so it judges the
+top's side of L14 against the new split. The rows are alike in both modes
+except where noted.
+
+====================  =====  =========  ===========  ======================  ======================
+Port group            Dir    Clock      Mode         Late margin,            Early margin,
+                                                     slow / fast             slow / fast
+====================  =====  =========  ===========  ======================  ======================
+``disp_data``         in     core_clk   both         1.034 / 3.024           0.716 / 0.286
+``disp_last``         in     core_clk   both         2.138 / 3.483           0.893 / 0.323
+``disp_valid``        in     core_clk   both         2.222 / 3.461           0.236 / 0.093
+``res_ready``         in     core_clk   both         2.557 / 3.607           0.318 / 0.137
+``ring_in_data``      in     ring_clk   both         19.557 / 21.048         0.485 / 0.224
+``ring_in_valid``     in     ring_clk   both         20.076 / 21.209         0.485 / 0.223
+``scan_in[3:0]``      in     core_clk   both         **-3.249 / -2.909**     0.128 / 0.079
+``scan_in[4]``        in     ring_clk   both         2.096 / 2.961           0.457 / 0.255
+``core_rst_n``        in     core_clk   scan_shift   1.767 / 2.815           0.499 / 0.226
+``ring_rst_n``        in     ring_clk   scan_shift   1.724 / 2.786           0.784 / 0.362
+``disp_ready``        out    core_clk   both         2.457 / 3.375           0.297 / 0.171
+``res_data``          out    core_clk   both         2.480 / 3.417           0.228 / 0.129
+``res_last``          out    core_clk   both         2.842 / 3.570           0.327 / 0.187
+``res_status``        out    core_clk   both         2.604 / 3.475           0.340 / 0.202
+``res_valid``         out    core_clk   both         2.367 / 3.343           0.334 / 0.189
+``ring_out_data``     out    ring_clk   both         19.737 / 20.959         0.515 / 0.238
+``ring_out_valid``    out    ring_clk   both         20.113 / 21.116         0.518 / 0.238
+``scan_out[3:0]``     out    core_clk   both         **-3.370 / -2.986**     0.223 / 0.119
+``scan_out[4]``       out    ring_clk   both         1.089 / 2.483           0.290 / 0.104
+====================  =====  =========  ===========  ======================  ======================
+
+Every port keeps within its budget at both corners in both modes except the
+``core_clk`` scan ports. L14's top passes those chains from its pins with no
+stage, so their late margins miss by up to 3.370 ns, and they will keep within
+the split only once the top has its scan stages. Take the engine's side of
+the split from its own sign-off. The engine laid out again with these
+constraints meets every port path in both modes at both corners, but its
+symbol memory read misses setup by 0.007 ns (*Thuban-TDEC design
+specification*, section SRAM read limit).
 
 Power
 -----

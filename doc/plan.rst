@@ -6,7 +6,7 @@ demodulator and takes its symbols, two per beat, with a descriptor per burst. Th
 burst, corrects its gain and phase, and dispatches it to one of four identical decoder engines. Each
 engine demaps the symbols, decodes the 16-state duo-binary circular turbo code by max-log-MAP in
 eight iterations, and returns the hard decisions. The top checks the payload CRC and sends payload
-and status on one AXI4-Stream output. The process is IHP SG13G2 and the core clock is 128 MHz.
+and status on one AXI4-Stream output. The process is IHP SG13G2 and the core clock is 140 MHz.
 
 You find the ports, protocols and registers in the *Thuban-TDEC interface* document. This
 document gives the function, the fixed-point arithmetic, the schedule, the resets and the physical
@@ -309,15 +309,17 @@ margin                                             11,500 - 10,336              
 An engine may load its next burst while its packer reads out the last one, so in sustained
 operation an engine spends 9,440 + 512 = 9,952 cycles a burst. Four engines then finish a burst
 every 2,488 cycles against the limit of 11,500 / 4 = 2,875. A burst carries 2N = 1,024 payload
-bits, so the limit corresponds to 1,024 * 128 MHz / 2,875 = 45.6 Mbit/s. The input needs 768 beats
-for such a burst, well inside 2,875 cycles.
+bits, so the payload rate is 1,024 bits times the clock over the burst interval in cycles. The limit
+of 2,875 cycles corresponds to 1,024 * 140 MHz / 2,875 = 49.9 Mbit/s, and the interval of 2,484
+cycles that the top testbench measures in its workload run (build b24) to 57.7 Mbit/s. The input
+needs 768 beats for such a burst, well inside 2,875 cycles.
 
 ==========  =======================  ================  ======================  ================
 ACS lanes   Half-iteration           Burst             Four engines, a burst   Payload rate
 ==========  =======================  ================  ======================  ================
-16          590                      10,336            2,488                   52.7 Mbit/s
-8           18 * 64 + 14 = 1,166     19,552            4,792                   27.4 Mbit/s
-4           18 * 128 + 14 = 2,318    37,984            9,400                   13.9 Mbit/s
+16          590                      10,336            2,488                   57.6 Mbit/s
+8           18 * 64 + 14 = 1,166     19,552            4,792                   29.9 Mbit/s
+4           18 * 128 + 14 = 2,318    37,984            9,400                   15.3 Mbit/s
 ==========  =======================  ================  ======================  ================
 
 Only 16 lanes meet the burst limits. The table assumes that the 14 pipeline cycles, the load and
@@ -452,7 +454,7 @@ Clocks
 ==============  ===============  =============================================================
 Clock           Period           Notes
 ==============  ===============  =============================================================
-``core_clk``    7.81 ns          128 MHz, setup uncertainty 0.23 ns, hold uncertainty 50 ps
+``core_clk``    7.143 ns         140 MHz, setup uncertainty 0.23 ns, hold uncertainty 50 ps
 ``ring_clk``    40 ns            25 MHz, asynchronous to ``core_clk``
 both            25 ns            in mode ``scan_shift`` (40 MHz)
 ==============  ===============  =============================================================
@@ -473,20 +475,72 @@ Share                                             Allocation
 ================================================  ==========
 flip-flops within an engine or within the top     0.25 ns
 engine to engine, and engines to the top          0.10 ns
-SRAM clock pins ahead of their registers          0.30 ns
+SRAM clock pins ahead of their registers          0.30 ns, at least 0.107 ns
 margin                                            0.05 ns
 total                                             0.70 ns
 ================================================  ==========
 
-Every SRAM input comes from a register at the macro and every read bit is captured by a register
-at the macro. At the slow corner a 512-word macro gives its data 6.4 ns after the clock, which leaves
-7.81 - 0.23 - 6.4 = 1.18 ns to the capturing register, 1.48 ns with the SRAM clock 0.3 ns early.
-``A_DIN`` needs 1.05 ns of hold at the slow corner (0.91 ns on the 512x32) and 0.41 ns at the fast
-one. The 0.3 ns clock advance leaves 0.75 ns of slow-corner hold to the launching register's
-clock-to-output and one delay cell a data pin. An engine has 384 data pins (64 + 2 * 32 + 4 * 64), so
-the delay cells take 384 * 14.5 um2 = 5,570 um2, 1.1% of the engine's 0.50 mm2 of cells, against the
-hold-buffer limit of 2%. A register may instead launch on the falling edge where the logic in front
-of it fits in half a period.
+SRAM read limit
+~~~~~~~~~~~~~~~
+
+Every SRAM input comes from a register at the macro and every read bit is captured by a register at
+the macro, with no logic in between. The read from an SRAM's clock to its capture register then sets
+a floor under the period that no change of the RTL can lower. ``scripts/sram_read_limit.py`` derives
+it from the kit's Liberty at the slow (1.08 V, 125 C) and fast corners, for a clock slew of 0.15 ns
+and 5.1 fF on each read data pin, and prints the tables below. It converts the read data slew to the
+flip-flops' thresholds as the timer does. The read capture registers are ``sg13g2_sdfbbp_1``, whose
+setup is 0.083 ns shorter than that of ``sg13g2_sdfrbpq_1``. The shortest period of a read is
+
+   T = 1.05 * t_access + t_setup + 0.23 ns - a
+
+where 1.05 is the late derate, 0.23 ns the setup uncertainty and a the advance of the SRAM clock
+pin over its capture register.
+
+==================  ============  ==========  ==========  =========  =========  =========  =========
+Macro (slow)        t_access      x 1.05      t_setup     T, a = 0   a = 0.18   a = 0.25   a = 0.30
+==================  ============  ==========  ==========  =========  =========  =========  =========
+512x64              6.475 ns      6.798 ns    0.222 ns    7.250 ns   7.070 ns   7.000 ns   6.950 ns
+512x32              6.440 ns      6.762 ns    0.222 ns    7.213 ns   7.033 ns   6.963 ns   6.913 ns
+64x64               5.217 ns      5.477 ns    0.222 ns    5.929 ns   5.749 ns   5.679 ns   5.629 ns
+==================  ============  ==========  ==========  =========  =========  =========  =========
+
+At the fast corner (1.32 V, -40 C, SRAMs at -55 C) the access is 2.390 ns, 2.377 ns and 1.920 ns,
+and every read has more than 4.3 ns of margin at 7.143 ns. At the slow corner the 512-word reads
+need an advance of 0.107 ns (512x64) and 0.070 ns (512x32) before any wire, and 0.190 ns and
+0.153 ns with ``sg13g2_sdfrbpq_1`` capturing. The engine's clock tree aims the SRAM clock pins
+0.25 ns ahead and hangs none beyond 0.28 ns. The routed engine of run L14 ends 0.18 to 0.21 ns
+ahead, which leaves the symbol memory's read 0.073 to 0.103 ns at 7.143 ns for the wire from the
+macro to its register and for clock variation, and an engine that ends less than about 0.19 ns
+ahead can miss there.
+
+The advance helps the writes as well, because the launching registers then clock after the SRAM.
+The hold that each input needs, at the fastest data slew of the tables, is below. A data pin needs
+the delay t_hold + 0.05 ns - a - 0.95 * t_cq beyond its launching ``sg13g2_sdfrbpq_1``, whose
+clock-to-output is 0.361 ns at the slow corner and 0.169 ns at the fast one.
+
+==================  =======  =========  ========  ========  ========  ===============================
+Macro               Corner   A_DIN      A_ADDR    A_MEN     A_WEN     A_DIN delay to add, a = 0 / 0.18
+==================  =======  =========  ========  ========  ========  ===============================
+512x64              slow     1.094 ns   0.980 ns  0.507 ns  0.500 ns  0.801 / 0.621 ns
+512x32              slow     0.951 ns   0.980 ns  0.507 ns  0.500 ns  0.658 / 0.478 ns
+64x64               slow     1.095 ns   0.980 ns  0.507 ns  0.500 ns  0.803 / 0.623 ns
+512x64              fast     0.441 ns   0.462 ns  0.300 ns  0.298 ns  0.331 / 0.151 ns
+512x32              fast     0.389 ns   0.462 ns  0.300 ns  0.298 ns  0.278 / 0.098 ns
+64x64               fast     0.441 ns   0.462 ns  0.300 ns  0.298 ns  0.331 / 0.151 ns
+==================  =======  =========  ========  ========  ========  ===============================
+
+The advance shrinks with the clock tree's delays at the fast corner (0.05 to 0.08 ns where the slow
+corner had 0.13 to 0.19 ns, run F4), so the fast column with a = 0 bounds the delay there. The hold
+repair of each level inserts these delays, and ``scripts/hold_buffers.py`` holds their share of the
+cell area to the limit of 2%.
+
+The read also sets the lower end of the SRAM share in the skew allocation above. The SRAM clock pins
+keep their 0.30 ns of the 0.7 ns, and their advance must stay between 0.107 ns, below which the
+symbol memory's read fails at the slow corner before any wire, and 0.30 ns. The other shares are
+unchanged.
+
+A register may instead launch on the falling edge where the logic in front of it fits in half a
+period.
 
 Power
 -----

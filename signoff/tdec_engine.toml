@@ -37,7 +37,10 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
-# Port budgets, as seen from the top band
+# Port budgets, the top's least share of each path
+# Both modes share a split, except the resets, which have input delays in scan shift alone. A table
+# holds a whole bus, so scan_in and scan_out carry the core_clk chains' figures, and the constraints
+# give bit 4, the ring_clk chain passed from the top's pins, 8.6 ns.
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
@@ -45,36 +48,39 @@ load_ff = 20
 
 [[timing.port]]
 name = "disp_*"
-modes = ["func"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns = [-0.05, 4.3]
+output_ns = [-0.1, 4.3]
 
 [[timing.port]]
 name = "res_*"
-modes = ["func"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns = [-0.05, 4.3]
+output_ns = [-0.1, 4.3]
 
 [[timing.port]]
 name = "ring_in_*"
-modes = ["func"]
-input_ns = [0.0, 18.0]
+input_ns = [-0.05, 22.0]
 
 [[timing.port]]
 name = "ring_out_*"
-modes = ["func"]
-output_ns = [0.0, 18.0]
+output_ns = [-0.1, 22.0]
 
 [[timing.port]]
-name = "scan_*"
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+name = "scan_in*"
+input_ns = [-0.05, 2.4]
 
 [[timing.port]]
-name = "*"
+name = "scan_out*"
+output_ns = [-0.1, 2.6]
+
+[[timing.port]]
+name = "core_rst_n"
 modes = ["scan_shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns = [-0.05, 8.6]
+
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["scan_shift"]
+input_ns = [0.0, 8.6]
 
 # Scan
 [[inserted]]

@@ -6,14 +6,6 @@ set engine_sdc [require_file [setting ENGINE_SDC $handoff_dir/tdec_engine_$mode.
 set limits_file [require_file [setting ENGINE_LIMITS signoff/tdec_engine.limits.toml]]
 set config_file [require_file [setting ENGINE_SIGNOFF signoff/tdec_engine.toml]]
 
-# Judge the scan ports in scan_shift and every other port in func
-# The scan ports shift only in scan_shift, and scan_en and test_mode are held by case analysis in both
-# modes, so they carry no delay.
-set scan_groups {scan_in scan_out scan_en test_mode}
-proc judged_in {mode group} {
-    expr {($group in $::scan_groups) == ($mode eq "scan_shift")}
-}
-
 # Read the tables of one array in a sign-off file, such as [[timing.clock]]
 # A value is kept as a Tcl list, a string without its quotes and an array without brackets and commas.
 proc toml_tables {path array} {
@@ -77,12 +69,16 @@ if {![dict size $delays] || ![dict size $periods] || $parsed != 7 * $delay_lines
 }
 
 # Check each clock period against the limits of this mode
+# A limit is the longest period. In the main mode, the first of the sign-off, a goal period_CLOCK_ns
+# below the limit sets the speed grade, and the written constraints must carry exactly that period.
 set limit_clocks {}
 foreach table [toml_tables $limits_file timing.clock] {
     if {[applies_in $table $mode]} {
         lappend limit_clocks $table
     }
 }
+set main_mode [dict get [lindex [toml_tables $config_file mode] 0] name]
+set goals [toml_tables $config_file goal]
 dict for {clock period} $periods {
     set limit {}
     foreach table $limit_clocks {
@@ -91,41 +87,70 @@ dict for {clock period} $periods {
             break
         }
     }
-    if {$limit eq "" || abs($limit - $period) > 1e-4} {
-        puts "budgets: FAIL $clock period $period ns in $engine_sdc, [expr {$limit eq "" ? "no limit" : "limit $limit ns"}] in $mode"
+    if {$limit eq ""} {
+        puts "budgets: FAIL $clock period $period ns in $engine_sdc, no limit in $mode"
+        exit 1
+    }
+    set expected $limit
+    set source "limit"
+    foreach goal $goals {
+        if {$mode eq $main_mode && [dict get $goal figure] eq "period_${clock}_ns" && [dict exists $goal max]
+                && [dict get $goal max] < $expected} {
+            set expected [dict get $goal max]
+            set source "goal"
+        }
+    }
+    if {abs($expected - $period) > 1e-4} {
+        puts "budgets: FAIL $clock period $period ns in $engine_sdc, $source $expected ns in $mode"
         exit 1
     }
 }
 
-# Derive each group's budget from the engine's delays
-# Every port table of the sign-off that covers a group in this mode must give the same delays. Inputs must
-# arrive within the input delays after the reference arrival. Outputs are valid the period less the maximum
-# output delay after it, and held until the negative minimum delay.
+# Find the sign-off budget of one port, from the first port table that names it in this mode
+# The sign-off binds each key by the first table that matches, and holds a whole bus to one table, so
+# the budget is the top's least share, which a bit may exceed.
 set port_tables [toml_tables $config_file timing.port]
+proc port_budget {port budget_key} {
+    foreach table $::port_tables {
+        if {[string match [dict get $table name] $port] && [dict exists $table $budget_key]
+                && [applies_in $table $::mode]} {
+            return [list [dict get $table name] {*}[dict get $table $budget_key]]
+        }
+    }
+    return {}
+}
+
+# Derive each group's budget from the engine's delays
+# Every port's delays must leave the top at least its sign-off budget, as the sign-off requires: a
+# maximum delay no smaller and a minimum delay no larger. Inputs must arrive within the input delays
+# after the reference arrival. Outputs are valid the period less the maximum output delay after it, and
+# held until the negative minimum delay.
 set derived {}
 dict for {key sides} $delays {
     lassign $key group direction clock
-    if {![judged_in $mode $group]} continue
     set period [dict get $periods $clock]
-    set maximum [tcl::mathfunc::max {*}[dict values [dict get $sides max]]]
-    set minimum [tcl::mathfunc::min {*}[dict values [dict get $sides min]]]
     set budget_key [dict get {input input_ns output output_ns} $direction]
-    set covered 0
-    foreach table $port_tables {
-        if {![string match [dict get $table name] $group] || ![dict exists $table $budget_key]
-                || ![applies_in $table $mode]} continue
-        incr covered
-        lassign [dict get $table $budget_key] low high
-        if {abs($low - $minimum) > 1e-4 || abs($high - $maximum) > 1e-4} {
-            puts "budgets: FAIL $group $direction delays $minimum to $maximum ns in $engine_sdc, budget $low to $high ns\
-                for [dict get $table name] in $mode"
+    foreach port [dict keys [dict get $sides max]] {
+        set budget [port_budget $port $budget_key]
+        if {![llength $budget]} {
+            puts "budgets: FAIL no $mode port budget for $port $direction in $config_file"
+            exit 1
+        }
+        lassign $budget name low high
+        if {![dict exists $sides min $port]} {
+            puts "budgets: FAIL $port has no minimum $direction delay in $engine_sdc"
+            exit 1
+        }
+        set minimum [dict get $sides min $port]
+        set maximum [dict get $sides max $port]
+        if {$minimum > $low + 1e-4 || $maximum < $high - 1e-4} {
+            puts "budgets: FAIL $port $direction delays $minimum to $maximum ns in $engine_sdc, inside the budget $low to\
+                $high ns for $name in $mode"
             exit 1
         }
     }
-    if {!$covered} {
-        puts "budgets: FAIL no $mode port budget for $group $direction in $config_file"
-        exit 1
-    }
+    set maximum [tcl::mathfunc::max {*}[dict values [dict get $sides max]]]
+    set minimum [tcl::mathfunc::min {*}[dict values [dict get $sides min]]]
     if {$direction eq "input"} {
         dict set derived $key [list $period $maximum $minimum [expr {$period - $maximum}] $maximum $maximum $minimum]
     } else {
@@ -134,8 +159,37 @@ dict for {key sides} $delays {
     }
 }
 if {![dict size $derived]} {
-    puts "budgets: FAIL no port delays of the ports judged in $mode in $engine_sdc"
+    puts "budgets: FAIL no port delays in $mode in $engine_sdc"
     exit 1
+}
+
+# Check that every engine port with a budget in this mode has its delays
+# Such a port left out of the written constraints would be missing from the table without a word. Clock
+# ports and ports held by case analysis carry no delay.
+set held {}
+foreach pattern {{^create_clock .*\[get_ports \{(\S+)\}\]$} {^set_case_analysis [01] \[get_ports \{(\S+)\}\]$}} {
+    foreach {line port} [regexp -all -inline -line $pattern $sdc_text] {
+        lappend held $port
+    }
+}
+set engine_prefix [lindex $engines 0]/
+foreach pin [get_pins $engine_prefix*] {
+    set port [string range [get_full_name $pin] [string length $engine_prefix] end]
+    set direction [get_property $pin direction]
+    if {$direction ni {input output} || $port in $held} continue
+    set budget [port_budget $port [dict get {input input_ns output output_ns} $direction]]
+    if {![llength $budget]} continue
+    set constrained 0
+    dict for {key sides} $delays {
+        if {[lindex $key 1] eq $direction && [dict exists $sides max $port]} {
+            set constrained 1
+        }
+    }
+    if {!$constrained} {
+        puts "budgets: FAIL $port has a $mode $direction budget under [lindex $budget 0] in $config_file,\
+            but no $direction delay in $engine_sdc"
+        exit 1
+    }
 }
 
 # Read a pin's early and late time on one clock's rising edge
@@ -217,10 +271,11 @@ foreach engine $engines {
     }
 }
 
-# Fail when no group could be timed, because the table would then hold no measurement
-set untimed [llength [lsearch -all -index 7 $rows untimed]]
-if {$untimed == [llength $rows]} {
-    puts "budgets: FAIL no port group timed at any engine in $mode"
+# Fail when a group could not be timed at some engine, because its row would hold no measurement
+set untimed_rows [lsearch -all -inline -index 7 $rows untimed]
+if {[llength $untimed_rows]} {
+    set names [lmap row [lrange $untimed_rows 0 4] {format "%s %s %s" [lindex $row 0] [lindex $row 2] [lindex $row 4]}]
+    puts "budgets: FAIL [llength $untimed_rows] of [llength $rows] port groups untimed in $mode, first [join $names {, }]"
     exit 1
 }
 
@@ -234,7 +289,7 @@ set out [open $part_file w]
 puts $out $part
 close $out
 if {$mode eq "func"} {
-    puts "budgets: wrote the functional part $part_file, [llength $rows] groups, $untimed untimed"
+    puts "budgets: wrote the functional part $part_file, [llength $rows] groups, 0 untimed"
     exit 0
 }
 set channel [open [require_file $report_dir/port_budgets_${corner}_func.part]]
@@ -253,7 +308,7 @@ lappend table "Derived from the engine's constraints of each mode:"
 foreach part $parts {
     lappend table "  [dict get $part mode]: [dict get $part sdc]"
 }
-lappend table "Scan ports are judged in scan_shift, where they shift, and every other port in func." ""
+lappend table "Every port that a mode's constraints give a delay is judged in that mode." ""
 lappend table [format "%-10s %-16s %-6s %-9s %7s %9s %9s %12s %9s" mode group dir clock period max_delay min_delay \
     engine_share top_share]
 foreach part $parts {

@@ -36,30 +36,32 @@ design="TOP_NETLIST=$here/top.v ENGINE_NETLIST=$here/engine.v TOP_SPEF=$here/top
 func="$design SDC=$here/top_func.sdc ENGINE_SDC=$here/engine_func.sdc"
 shift_mode="$design SDC=$here/top_scan_shift.sdc"
 
-# Check that both modes together write the table, the scan ports judged in scan shift
-expect good func pass "budgets: wrote the functional part .* 8 groups, 0 untimed" $func
-expect good scan_shift pass "budgets: wrote .*port_budgets_slow.txt, 16 groups, 0 untimed" $shift_mode \
+# Check that both modes together write the table, every port judged in each mode
+expect good func pass "budgets: wrote the functional part .* 16 groups, 0 untimed" $func
+expect good scan_shift pass "budgets: wrote .*port_budgets_slow.txt, 32 groups, 0 untimed" $shift_mode \
     ENGINE_SDC=$here/engine_scan_shift.sdc
-expect good scan_shift pass "u_engine3 *scan_shift *scan_out *out *core_clk *1 *20.000 *19.753 *-0.247" $shift_mode \
+expect good scan_shift pass "u_engine3 *scan_shift *scan_out *out *core_clk *1 *22.400 *19.753 *-2.647" $shift_mode \
     ENGINE_SDC=$here/engine_scan_shift.sdc
-expect good scan_shift pass "u_engine0 *func *res_valid *out *core_clk *1 *2.810" $shift_mode \
+expect good scan_shift pass "u_engine0 *func *res_valid *out *core_clk *1 *2.843" $shift_mode \
     ENGINE_SDC=$here/engine_scan_shift.sdc
 
 # Check each bad input
 expect no_functional_part scan_shift fail "missing file .*port_budgets_slow_func.part" $shift_mode \
     ENGINE_SDC=$here/engine_scan_shift.sdc
-expect period scan_shift fail "core_clk period 7.8100 ns .* limit 25.0 ns in scan_shift" $shift_mode \
+expect period scan_shift fail "core_clk period 7.1430 ns .* limit 25.0 ns in scan_shift" $shift_mode \
     ENGINE_SDC=$here/engine_shift_period.sdc
-expect scan_budget scan_shift fail "scan_in input delays 0.0 to 10.0 ns .* budget 0.0 to 5.0 ns" $shift_mode \
-    ENGINE_SDC=$here/engine_shift_budget.sdc
-expect no_scan_ports scan_shift fail "no port delays of the ports judged in scan_shift" $shift_mode \
+expect scan_budget scan_shift fail "scan_in input delays -0.0500 to 1.0000 ns .* inside the budget -0.05 to 2.4 ns for scan_in\*" \
+    $shift_mode ENGINE_SDC=$here/engine_shift_budget.sdc
+expect no_scan_ports scan_shift fail "scan_in has a scan_shift input budget under scan_in\* .* but no input delay" $shift_mode \
     ENGINE_SDC=$here/engine_shift_no_scan.sdc
 expect unparsed scan_shift fail "read 1 clocks and 7 of 8 port delays" $shift_mode \
     ENGINE_SDC=$here/engine_shift_unparsed.sdc
 expect two_references scan_shift fail "core_clk delays count from more than one register" $shift_mode \
     ENGINE_SDC=$here/engine_shift_two_references.sdc
-expect constant_chain scan_shift fail "no port group timed at any engine in scan_shift" $design \
+expect constant_chain scan_shift fail "port groups untimed in scan_shift, first u_engine0 scan_in core_clk" $design \
     SDC=$here/top_scan_constant.sdc ENGINE_SDC=$here/engine_scan_shift.sdc
+expect goal_period func fail "core_clk period 7.8100 ns .* goal 7.143 ns in func" $func \
+    ENGINE_SDC=$here/engine_func_period.sdc
 expect missing_sdc func fail "missing file" $func ENGINE_SDC=$here/absent.sdc
 
 echo "budgets tests: $passed passed, $failed failed"
