@@ -4,35 +4,39 @@
 # The engines take TopMetal1 over their whole outline, so the straps in the two channels are the only
 # joins between the TopMetal2 straps over the row and the rest of the grid. The offset, which places
 # the first strap's centre, is searched so that both nets fit, 4 um clear of the engines, in both channels.
+# The engine's outline follows its synthesis, so where no offset fits at the 50 um pitch the pitch
+# nearest to it that fits is taken.
 source $flow_dir/floorplan/tdec_top.tcl
 set strap_width 4.0
 set strap_spacing 4.0
-set strap_pitch 50.0
 set strap_clearance 4.0
 set block [ord::get_db_block]
 set engine_width [expr {[[[$block findInst u_engine0] getMaster] getWidth] / double([$block getDbUnitsPerMicron])}]
 set channel_starts [list $engine_width [expr {2 * $engine_width + $channel}]]
 set strap_offset ""
-for {set step 0} {$step < 2 * $strap_pitch} {incr step} {
-    set offset [expr {$step / 2.0}]
-    set fits 1
-    foreach start $channel_starts {
-        set first [expr {$start + $strap_clearance + $strap_width / 2}]
-        set last [expr {$start + $channel - $strap_clearance - 1.5 * $strap_width - $strap_spacing}]
-        set x [expr {$offset + ceil(($first - $offset) / $strap_pitch) * $strap_pitch}]
-        if {$x > $last} {
-            set fits 0
+foreach strap_pitch {50.0 49.0 51.0 48.0 52.0 47.0 53.0 46.0 54.0 45.0 55.0} {
+    for {set step 0} {$step < 2 * $strap_pitch} {incr step} {
+        set offset [expr {$step / 2.0}]
+        set fits 1
+        foreach start $channel_starts {
+            set first [expr {$start + $strap_clearance + $strap_width / 2}]
+            set last [expr {$start + $channel - $strap_clearance - 1.5 * $strap_width - $strap_spacing}]
+            set x [expr {$offset + ceil(($first - $offset) / $strap_pitch) * $strap_pitch}]
+            if {$x > $last} {
+                set fits 0
+            }
+        }
+        if {$fits} {
+            set strap_offset $offset
+            break
         }
     }
-    if {$fits} {
-        set strap_offset $offset
-        break
-    }
+    if {$strap_offset ne ""} break
 }
 if {$strap_offset eq ""} {
-    error "no TopMetal1 offset puts a strap pair in both engine channels"
+    error "no TopMetal1 pitch and offset put a strap pair in both engine channels"
 }
-puts "top grid: TopMetal1 straps at offset $strap_offset um"
+puts "top grid: TopMetal1 straps at pitch $strap_pitch um, offset $strap_offset um"
 
 # Core grid
 # Rails on Metal1 join upright TopMetal1 straps in the band, the top block and the channels, and
