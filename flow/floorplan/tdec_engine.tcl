@@ -2,13 +2,14 @@
 
 # Outline
 # The core is sized from the synthesized cell area, flops counted as scan flops, grown by the share that
-# the clock tree and repair add. The growth is measured on a routed engine at 7.143 ns: 1,041,885 um2 of
-# cells in the finish report against 954,237 um2 in the floorplan log of the same run (layout run L14),
-# so that the finished engine sits at the planned 62% of the core less macros and halos. L14 had no
-# spare cells, so both figures are of the logic alone, and the spares are added to the outline apart.
+# the clock tree and repair add. The growth is measured on a routed engine at 7.143 ns with the engine's
+# port budget splits: 1,047,201 um2 of cells in the routed set, 9,419 um2 of them spares, against
+# 939,364 um2 of logic in the floorplan log of the same layout (build b30, 7 threads), so that the
+# finished engine sits at the planned 62% of the core less macros and halos. Both figures are of the
+# logic alone, and the spares are added to the outline apart.
 set utilization 0.62
-set floorplan_cell_area 954237.0
-set routed_cell_area 1041885.0
+set floorplan_cell_area 939364.0
+set routed_cell_area 1037782.0
 set cell_growth [expr {$routed_cell_area / $floorplan_cell_area - 1.0}]
 
 # Height over width
