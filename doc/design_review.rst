@@ -609,9 +609,13 @@ sign-off command gives them.
      - The stitch leaves the stage flops out by name and ties each one's
        ``SCD`` to its ``D`` net. The top's own chains are balanced without
        them.
-     - Open. The top's chain report (``tdec_top/reports/scan_chains.txt``)
-       on a set with the stages, and ``scripts/scan_shift.py`` through all
-       23 chains of the routed netlists.
+     - Done with 32 stages, on the 16 ``core_clk`` chains alone (the
+       ``ring_clk`` chains keep about 33 ns of slack at their pins and get
+       none). The stitch leaves the stages out by name and the floorplan
+       stage joins each one's ``SCD`` to its ``D``. Layout L15: the top's
+       chain report gives 2 stages on each ``core_clk`` chain through an
+       engine and none elsewhere, and ``scripts/scan_shift.py`` with
+       ``--staged`` shifts all 23 chains of the routed netlists (F6).
    * - DR-49
      - The floorplan check in CI skips a chain only when ``scan_in[k]``
        leads straight into an engine. With a head stage it finds that
@@ -628,9 +632,15 @@ sign-off command gives them.
        side, on the chain's clock and beside the notch pins, and leaves
        chains 0 to 19 out of the balance of the top's own chains. The
        integration notes give the new lengths, each engine chain plus 2.
-     - Open. The floorplan check on the top's placed set with the stages,
-       and a bad case in ``tests/cases/floorplan_bad`` with one tail stage
-       left out.
+     - The floorplan check passes on the top's placed and routed sets of
+       L15 ("chains through the engines staged: pass (core_clk 16 ring_clk
+       4, 32 pin stages)"). It was seen to fail on two hand-edited copies
+       of the top's DEF, one with a tail stage taken off chain 3 and one
+       with a stage moved 100 um away and another with its ``D`` off its
+       ``SCD``. Those copies are not kept (8 MB each), so no bad case of
+       the top stands in ``tests/cases/floorplan_bad``, which is open. The
+       flush's bad cases for a missing, crossed or unreported stage are in
+       ``tests/cases/scan_shift_bad``.
    * - DR-50
      - A spare scan flip-flop tied as in release 1.1, where
        ``add_spare_cluster`` ties every input low. ``CLK`` on a tie gives
@@ -648,8 +658,12 @@ sign-off command gives them.
        21). The floorplan check finds a spare in use by its ``D`` or
        ``RESET_B`` leaving the tie nets, because its clock is no longer on
        a tie.
-     - Open. The stitch log and chain reports of both levels,
-       ``scripts/scan_shift.py`` on both levels, and the floorplan check.
+     - Done as described, with 29 clusters and 58 spare flip-flops in
+       each engine and 9 clusters and 18 at the top (L15). The floorplan
+       check gives "spare flops on chains: pass" at both levels, the flush
+       shifts 250 spare flip-flops through the top's chains (F6), and
+       ``tests/cases/floorplan_bad`` and ``tests/cases/scan_shift_bad``
+       fail on a spare off its chain.
    * - DR-51
      - A metal-only fix that adds state in the ring domain of either level,
        such as a bit of a ring node. Every spare flip-flop is on a
@@ -662,7 +676,9 @@ sign-off command gives them.
        ``ring_clk`` chain (engine chain 4, top chain 22), clocked by
        ``ring_clk``. Otherwise the plan must say that a ring-domain fix
        takes a flop outside the chains.
-     - Open. The floorplan check and the chain reports of both levels.
+     - Open. No spare flip-flop is on a ``ring_clk`` chain in L15. The
+       integration notes (section Spare cells) say that a fix that adds
+       ring-domain state takes a flip-flop outside the chains.
    * - DR-52
      - The 11-bit subtraction that left the loop now lies behind the state
        register on every consumer path. These are the LLR unit's first
@@ -719,23 +735,30 @@ sign-off command gives them.
      - critical
      - The grade is 140 MHz (7.143 ns). The derivation of the limit from
        the kit's Liberty is not yet in the plan.
-     - Open for the derivation. L14's routed engine meets the 512-word
-       reads at 7.143 ns with the SRAM clocks 0.184 to 0.205 ns ahead and
-       short-setup capture registers (+0.014 ns, flow's extraction).
+     - The plan's section SRAM read limit derives the limit from the
+       kit's Liberty at both corners (``scripts/sram_read_limit.py``): the
+       512x64 read needs 6.950 ns at 0.30 ns of advance and at least
+       0.107 ns of advance at 7.143 ns before any wire. L15's routed
+       engine meets the reads with the SRAM clocks 0.187 to 0.218 ns
+       ahead (0.250 and 0.252 ns at the top), some hung through a buffer
+       of their own.
    * - SG-2
      - The engine outline of release 1.2 leaves about 2,000 um2 of cells at
        62%.
      - serious
      - The engine's outline is derived again from 2.0's synthesis.
-     - L14: the floorplan stage derived a core of 1,441.44 x 1,625.40 um
-       from 55,636 cells. The own floorplan check was not run on it.
+     - L15: the floorplan stage derived a core of 1,436.16 x 1,621.62 um
+       from 939,364 um2 of logic and 29 spare clusters, with the growth
+       measured on the same netlist, and the floorplan check finds the
+       routed engine at 62.12%.
    * - SG-3
      - The top's scan_* budget binds in func, and the far engines' scan
        paths fail it.
      - serious
      - A scan pin stage per pass-through chain, beside the notch pins.
-     - Open: not in the design. L14's top misses by 0.185 ns on these paths
-       (``signoff/pending``, ``tdec_top_layout_setup``).
+     - Done (commit ``5bd948c``). L15's routed top meets setup by
+       +0.089 ns and hold by +0.076 ns (route check), where L14 missed by
+       0.272 ns on these paths.
    * - SG-4
      - Folding the patches into ``rtl/`` and ``tb/`` alone breaks the
        release trees and every target that applied them.

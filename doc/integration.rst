@@ -10,48 +10,53 @@ the payload leaves at the west end of the long leg, toward the packet
 processor. The block runs on one supply pair, VDD and VSS, which you connect on
 TopMetal2.
 
-The hand-off layout is release 1.2: layout L13 of release 1.0 with a
-functional patch of the top's registers and spare cells in both levels
-(release 1.1, run P1), and a respin of the top in the metal and via layers
-alone that adds clear on read of the error counters (run P2). Neither moved a
-cell or a wire of L13 outside the nets that they changed, so the outline,
-pins, grid and clock figures of L13 stand, and each figure here names the
-run that measured it. The record of each run is in ``runs/``. The block is
-not signed off. The engine's whole sign-off of release 1.2 gave SIGNOFF PASS
-(SO21). The top's (SO22) gave SIGNOFF OPEN, with the outline goal as its only
-open item.
-The section `What was not checked`_ lists every open item that concerns you.
+The hand-off layout is release 2.0, which runs the core clock at 140 MHz
+(7.143 ns). It is layout L15 of both levels (build b30, commit ``fe49963``), a
+new implementation from the RTL and not an ECO on release 1.2. The clear on
+read that release 1.2 added in metal is part of the RTL, and both levels carry
+scan pin stages and spare cells of their own. Figures from the layout's
+reports are named L15, and the budget and clock figures of ``make handoff`` on
+that build are named the hand-off of L15. The record of each run is in
+``runs/``. Both levels meet setup and hold on their routed sets at 7.143 ns,
+the engine by +0.048 and +0.094 ns and the top by +0.089 and +0.076 ns (L15).
+The block is not signed off. Release 2.0's sign-off and its flat checks are
+not yet recorded, so every figure below that rests on them is still release
+1.2's and is marked so. The section `What was not checked`_ lists every open
+item that concerns you.
 
 Outline
 -------
 
 The L is the bounding box less the notch at its lower left. Its corners, in
-um, counter-clockwise from the notch's lower right:
+um, counter-clockwise from the notch's lower right, are taken from the top's
+DEF of L15:
 
 =====  ============  ============
 Point  x (um)        y (um)
 =====  ============  ============
-1      2,267.04      0.00
-2      4,400.00      0.00
-3      4,400.00      3,378.36
-4      0.00          3,378.36
-5      0.00          1,639.18
-6      2,267.04      1,639.18
+1      2,273.76      0.00
+2      4,414.40      0.00
+3      4,414.40      3,393.48
+4      0.00          3,393.48
+5      0.00          1,646.74
+6      2,273.76      1,646.74
 =====  ============  ============
 
 =====================  ===========================  ==================
 Figure                 Value                        Run
 =====================  ===========================  ==================
-bounding box           4,400.0 x 3,378.36 um,       L13
-                       14.865 mm2, 1.302:1
-notch                  2,267.04 x 1,639.18 um,      L13
-                       3.716 mm2, 25.0% of the box
-outline                11.149 mm2                   L13
+bounding box           4,414.40 x 3,393.48 um,      L15
+                       14.980 mm2, 1.301:1
+notch                  2,273.76 x 1,646.74 um,      L15
+                       3.744 mm2, 25.0% of the box
+outline                11.236 mm2                   L15
 =====================  ===========================  ==================
 
 The outline misses the specification's 7 mm2, because each engine is
-2.346 mm2 (1,440.0 x 1,629.18 um) against a budget of 1.452 mm2. This stands
-open for review under DR-9 (``doc/design_review.rst``), so the figures may
+2.365 mm2 (die 1,444.80 x 1,636.74 um, core 1,436.16 x 1,621.62 um) against a
+budget of 1.452 mm2. The engine's outline follows from its synthesized cell
+area and spares at 62% utilization. The miss stands open in
+``signoff/pending`` (DR-9, ``doc/design_review.rst``), so the figures may
 still change.
 
 The block's own DEF and GDS take the whole bounding box as their outline
@@ -59,32 +64,40 @@ The block's own DEF and GDS take the whole bounding box as their outline
 placement and obstructed on Metal1 to TopMetal2. The subsystem LEF of the
 hand-off (``tdec_top.lef``) keeps the box as its size and draws the L on the
 OVERLAP layer and in the blockage of Metal1 to TopMetal2, with the notch open.
-The GDS extends from (-0.24, -0.63) to (4,400.0, 3,378.36). The cells along
-the west edge of the band and along the notch's east edge, above the burst
-store, draw their wells up to 0.24 um beyond those edges, so NWell and pSD
-shapes of L13 lie in the notch between x = 2,266.80 and 2,267.04 um, from
-y = 804.75 to 1,638.77 um. The top block's supply stubs on its south edge
-reach 0.63 um below y = 0 on TopMetal1, and the subsystem LEF's blockages
-include them. Keep your own shapes clear of these by the layer spacing.
+The GDS of L15 extends from (-0.24, -0.63) to (4,414.40, 3,393.48). Shapes
+cross three edges of the L:
 
-The block is arranged as follows.
+* On the notch's east edge, above the burst store, the cells draw NWell and
+  pSD up to 0.24 um into the notch, between x = 2,273.52 and 2,273.76 um and
+  from y = 804.75 to 1,646.33 um.
+* On the block's west edge, in the band, the cells draw NWell and pSD up to
+  0.24 um west of x = 0, from y = 1,651.47 to 1,735.41 um.
+* On the top block's south edge, between the two burst-store SRAMs
+  (x = 2,485.4 to 2,718.3 um), the bottom row's rails and cells reach up to
+  0.22 um below y = 0 on the base layers and Metal1 to Metal4, and the grid's
+  vias reach 0.31 um on Metal5 and 0.63 um on TopMetal1.
+
+The subsystem LEF's blockages reach down to y = -0.63 um and include them.
+Keep your own shapes clear of these by the layer spacing.
+
+The block is arranged as follows (L15).
 
 ==================  ========================  ========================  ==========================================
 Region              x (um)                    y (um)                    Contents
 ==================  ========================  ========================  ==========================================
-engines 0, 1, 2     0.0, 1,480.0, 2,960.0,    1,739.18 to 3,368.36      ``u_engine0`` to ``u_engine2``, R0, ports
-                    each 1,440.0 wide                                   on their south edges
-top band            0.0 to 4,400.0            1,639.18 to 1,739.18      dispatch and result buses, ring, clock
+engines 0, 1, 2     0.0, 1,484.8, 2,969.6,    1,746.74 to 3,383.48      ``u_engine0`` to ``u_engine2``, R0, ports
+                    each 1,444.8 wide                                   on their south edges
+top band            0.0 to 4,414.4            1,646.74 to 1,746.74      dispatch and result buses, ring, clock
                                                                         trunk, payload output registers
-top block           2,267.04 to 2,920.0       0.0 to 1,639.18           input, normalization, dispatch, merge,
+top block           2,273.76 to 2,929.6       0.0 to 1,646.74           input, normalization, dispatch, merge,
                                                                         registers, burst store
-burst store         2,267.04 to 2,458.38 and  0.0 to 784.48             two 512x64 SRAMs, R90 and R90 mirrored
-                    2,728.66 to 2,920.0
-engine 3            2,960.0 to 4,400.0        10.0 to 1,639.18          ``u_engine3``, MX, ports on its north edge
-channels, long leg  1,440.0 to 1,480.0 and    1,739.18 to 3,378.36      40 um wide, no cells
-                    2,920.0 to 2,960.0
-channel, short leg  2,920.0 to 2,960.0        0.0 to 1,639.18           40 um wide, no cells
-notch               0.0 to 2,267.04           0.0 to 1,639.18           the demodulator
+burst store         2,273.76 to 2,465.10 and  0.0 to 784.48             two 512x64 SRAMs, R90 and R90 mirrored
+                    2,738.26 to 2,929.6
+engine 3            2,969.6 to 4,414.4        10.0 to 1,646.74          ``u_engine3``, MX, ports on its north edge
+channels, long leg  1,444.8 to 1,484.8 and    1,746.74 to 3,393.48      40 um wide, no cells
+                    2,929.6 to 2,969.6
+channel, short leg  2,929.6 to 2,969.6        0.0 to 1,646.74           40 um wide, no cells
+notch               0.0 to 2,273.76           0.0 to 1,646.74           the demodulator
 ==================  ========================  ========================  ==========================================
 
 Pins
@@ -92,57 +105,58 @@ Pins
 
 Every signal pin is a Metal3 rectangle. 139 pins stand in one column on the
 notch's east edge, and the 40 payload pins stand on the block's west edge, in
-the band (L13).
+the band (L15).
 
-The notch pins are 2.0 x 0.42 um with their centres at x = 2,268.28 um, so
+The notch pins are 2.0 x 0.42 um with their centres at x = 2,275.00 um, so
 they begin 0.24 um east of the notch edge, because the router takes the
 notch's obstruction for metal. They follow each other at a pitch of 2.52 um
 from the inner corner down, in the order below. Each bus runs from bit 0 at
-the north end to its highest bit at the south end.
+the north end to its highest bit at the south end. This table and the next
+are written by ``scripts/integration_tables.py`` from the top's DEF of L15.
 
-======================  ====  ================  ================
-Pins                    Bits  First y (um)      Last y (um)
-======================  ====  ================  ================
-``core_clk``            1     1,636.66
-``ring_clk``            1     1,634.14
-``core_rst_n``          1     1,631.62
-``ring_rst_n``          1     1,629.10
-``sym_valid``           1     1,626.58
-``sym_ready``           1     1,624.06
-``sym_last``            1     1,621.54
-``sym_data[31:0]``      32    1,619.02          1,540.90
-``desc_valid``          1     1,538.38
-``desc_ready``          1     1,535.86
-``desc_data[31:0]``     32    1,533.34          1,455.22
-``ring_in_valid``       1     1,452.70
-``ring_in_data[7:0]``   8     1,450.18          1,432.54
-``ring_out_valid``      1     1,430.02
-``ring_out_data[7:0]``  8     1,427.50          1,409.86
-``test_mode``           1     1,407.34
-``scan_en``             1     1,404.82
-``scan_in[22:0]``       23    1,402.30          1,346.86
-``scan_out[22:0]``      23    1,344.34          1,288.90
-======================  ====  ================  ================
+======================  ====  ============  ===========
+Pins                    Bits  First y (um)  Last y (um)
+======================  ====  ============  ===========
+``core_clk``            1     1,644.22
+``ring_clk``            1     1,641.70
+``core_rst_n``          1     1,639.18
+``ring_rst_n``          1     1,636.66
+``sym_valid``           1     1,634.14
+``sym_ready``           1     1,631.62
+``sym_last``            1     1,629.10
+``sym_data[31:0]``      32    1,626.58      1,548.46
+``desc_valid``          1     1,545.94
+``desc_ready``          1     1,543.42
+``desc_data[31:0]``     32    1,540.90      1,462.78
+``ring_in_valid``       1     1,460.26
+``ring_in_data[7:0]``   8     1,457.74      1,440.10
+``ring_out_valid``      1     1,437.58
+``ring_out_data[7:0]``  8     1,435.06      1,417.42
+``test_mode``           1     1,414.90
+``scan_en``             1     1,412.38
+``scan_in[22:0]``       23    1,409.86      1,354.42
+``scan_out[22:0]``      23    1,351.90      1,296.46
+======================  ====  ============  ===========
 
 The payload pins are 0.72 x 0.20 um, from x = 0 to 0.72 um, at a pitch of
-0.84 um from y = 1,669.50 to 1,703.94 um, with one gap of 2.52 um between
-1,671.18 and 1,673.70 um. The pin placer chose their order, which is the
-following, from north to south, read from the DEF of L13:
+0.84 um from y = 1,672.02 to 1,718.22 um, with five gaps of 1.68 to 6.72 um
+at slots that the pin placer left out. The pin placer chose their order,
+which is the following, from north to south:
 
-========  ===================  ========  ===================  ========  ===================  ========  ===================
-y (um)    Pin                  y (um)    Pin                  y (um)    Pin                  y (um)    Pin
-========  ===================  ========  ===================  ========  ===================  ========  ===================
-1,703.94  ``pay_tdata[13]``    1,695.54  ``pay_tdata[5]``     1,687.14  ``pay_tdata[26]``    1,678.74  ``pay_tdata[3]``
-1,703.10  ``pay_tdata[7]``     1,694.70  ``pay_tdata[15]``    1,686.30  ``pay_tdata[30]``    1,677.90  ``pay_tdata[0]``
-1,702.26  ``pay_tdata[9]``     1,693.86  ``pay_tdata[14]``    1,685.46  ``pay_tlast``        1,677.06  ``pay_tdata[4]``
-1,701.42  ``pay_tdata[1]``     1,693.02  ``pay_tvalid``       1,684.62  ``pay_tdata[27]``    1,676.22  ``pay_tdata[8]``
-1,700.58  ``pay_tdata[11]``    1,692.18  ``pay_tready``       1,683.78  ``pay_tdata[16]``    1,675.38  ``pay_tdata[23]``
-1,699.74  ``pay_tdata[22]``    1,691.34  ``pay_tkeep[3]``     1,682.94  ``pay_tkeep[1]``     1,674.54  ``pay_tdata[18]``
-1,698.90  ``pay_tdata[24]``    1,690.50  ``pay_tkeep[2]``     1,682.10  ``pay_tdata[25]``    1,673.70  ``pay_tdata[17]``
-1,698.06  ``pay_tdata[21]``    1,689.66  ``pay_tuser``        1,681.26  ``pay_tdata[20]``    1,671.18  ``pay_tdata[28]``
-1,697.22  ``pay_tdata[10]``    1,688.82  ``pay_tkeep[0]``     1,680.42  ``pay_tdata[2]``     1,670.34  ``pay_tdata[31]``
-1,696.38  ``pay_tdata[6]``     1,687.98  ``pay_tdata[29]``    1,679.58  ``pay_tdata[19]``    1,669.50  ``pay_tdata[12]``
-========  ===================  ========  ===================  ========  ===================  ========  ===================
+========  =================  ========  =================  ========  =================  ========  =================
+y (um)    Pin                y (um)    Pin                y (um)    Pin                y (um)    Pin
+========  =================  ========  =================  ========  =================  ========  =================
+1,718.22  ``pay_tdata[14]``  1,703.94  ``pay_tdata[21]``  1,694.70  ``pay_tdata[9]``   1,679.58  ``pay_tdata[13]``
+1,717.38  ``pay_tdata[22]``  1,703.10  ``pay_tlast``      1,693.86  ``pay_tdata[23]``  1,678.74  ``pay_tdata[12]``
+1,716.54  ``pay_tdata[24]``  1,701.42  ``pay_tdata[6]``   1,693.02  ``pay_tkeep[0]``   1,677.90  ``pay_tdata[0]``
+1,715.70  ``pay_tdata[10]``  1,700.58  ``pay_tdata[7]``   1,692.18  ``pay_tdata[2]``   1,677.06  ``pay_tdata[19]``
+1,713.18  ``pay_tdata[16]``  1,699.74  ``pay_tdata[26]``  1,691.34  ``pay_tuser``      1,676.22  ``pay_tdata[18]``
+1,712.34  ``pay_tdata[11]``  1,698.90  ``pay_tkeep[3]``   1,690.50  ``pay_tkeep[2]``   1,675.38  ``pay_tdata[17]``
+1,711.50  ``pay_tdata[30]``  1,698.06  ``pay_tvalid``     1,689.66  ``pay_tdata[1]``   1,674.54  ``pay_tdata[25]``
+1,710.66  ``pay_tdata[31]``  1,697.22  ``pay_tdata[27]``  1,688.82  ``pay_tkeep[1]``   1,673.70  ``pay_tdata[20]``
+1,709.82  ``pay_tdata[29]``  1,696.38  ``pay_tready``     1,687.14  ``pay_tdata[28]``  1,672.86  ``pay_tdata[4]``
+1,708.98  ``pay_tdata[5]``   1,695.54  ``pay_tdata[3]``   1,680.42  ``pay_tdata[8]``   1,672.02  ``pay_tdata[15]``
+========  =================  ========  =================  ========  =================  ========  =================
 
 The supply pins are listed under `Power`_.
 
@@ -193,31 +207,46 @@ block's pin, within the skew limit. Otherwise the difference comes off the
 2.8 ns and 3.9 ns budgets. The ring master's clock counts the same way from
 the ``ring_clk`` arrival.
 
-The figures below are from the two-level clock report of the hand-off
+The figures below are from the two-level clock report of the hand-off of L15
 (``clock_slow.rpt`` and ``clock_fast.rpt``), which times both levels flat on
-the hand-off SPEF (F4, release 1.2). Every row of the report is met at both
-corners. The top's latest sink is the CONTROL[2] flip-flop of release 1.2
-(``spare_c08_dff1``), at 2.240 ns at the slow corner and 1.014 ns at the
-fast one.
+the hand-off SPEF. Every row of the report is met at both corners. The latest
+sink at the slow corner is a window buffer register of ``u_engine1``, at
+2.288 ns, and at the fast corner the merge's input registers of the top, at
+1.042 ns.
 
-=============================================  =========  =========  ===============
-Figure                                         Slow       Fast       Run
-=============================================  =========  =========  ===============
-mean ``core_clk`` arrival, top's flip-flops    2.199 ns   0.994 ns   F4
-``core_clk`` at the engines' clock ports       0.700 to   0.318 to   F4
-(early to late)                                0.859 ns   0.376 ns
-spread of the mean port arrivals               0.065 ns   0.013 ns   F4
-``core_clk`` insertion, latest sink            2.464 ns   1.093 ns   F4
+=============================================  =========  =========
+Figure                                         Slow       Fast
+=============================================  =========  =========
+mean ``core_clk`` arrival, top's flip-flops    2.046 ns   0.900 ns
+``core_clk`` at the engines' clock ports       0.517 to   0.211 to
+(early to late)                                0.599 ns   0.280 ns
+spread of the mean port arrivals               0.012 ns   0.036 ns
+``core_clk`` insertion, latest sink            2.288 ns   1.042 ns
 (limit 5.1 ns)
-``core_clk`` skew over all 33,649 flip-flops   0.318 ns   0.122 ns   F4
+``core_clk`` skew over all 34,019 flip-flops   0.327 ns   0.179 ns
 and SRAM clock pins (limit 0.7 ns)
-spread within the top (share 0.25 ns)          0.097 ns   0.066 ns   F4
-spread within each engine (share 0.25 ns)      0.150 ns   0.079 ns   F4
-engines against each other and the top         0.046 ns   0.011 ns   F4
+spread within the top (share 0.25 ns)          0.115 ns   0.103 ns
+spread within each engine (share 0.25 ns)      0.104 ns   0.063 ns
+engines against each other and the top         0.039 ns   0.029 ns
 (share 0.10 ns)
-SRAM clock ahead of its registers              0.126 to   0.052 to   F4
-(0 to 0.3 ns)                                  0.189 ns   0.080 ns
-=============================================  =========  =========  ===============
+SRAM clock ahead of its registers              0.187 to   0.077 to
+(0 to 0.3 ns)                                  0.252 ns   0.107 ns
+=============================================  =========  =========
+
+The 34,019 sinks are the top's 2,997 flip-flops (its 32 scan pin stages and
+18 spare flip-flops among them), 7,748 in each engine (58 spares among them)
+and the 30 SRAM clock pins. Spare flip-flops are clocked from the tree like
+any other, so they count in every row.
+
+Each SRAM clock pin hangs on the register tree of its own registers, where it
+runs a buffer's delay ahead of them, and the tree builder aims it 0.25 ns
+ahead and takes no net beyond 0.28 ns. Where one buffer's delay falls short of
+the aim, the pin hangs one stage further up the tree through a buffer of its
+own placed beside it (``flow/cts/sram_hang.tcl``). In L15 all nine SRAM clock
+pins of the two levels took such a buffer. On each level's own routed set the
+advance at the slow corner is 0.187 to 0.218 ns in the engine and 0.250 to
+0.252 ns at the burst store (``eco_sram_clocks.rpt`` of both levels, L15),
+which agrees with the flat figures above.
 
 The hand-off SPEF holds one nominal extraction, so these figures lack the
 sign-off's RC corners. The typical corner was not reported.
@@ -310,45 +339,43 @@ earliest time at which the top may require the data, and the early budget
 the negative minimum delay. A margin is positive where the layout keeps
 within the budget.
 
-The table below gives the worst margin of the four engines. It comes from
-``make handoff`` with these constraints on the routed sets of layout L14,
-which were laid out with the earlier engine constraints, so it judges the
-top's side of L14 against the new split. The rows are alike in both modes
-except where noted.
+The table below gives the worst margin of the four engines in the hand-off of
+L15, whose engine and top were both laid out with these constraints. The rows
+are the same in both modes, because every port that a mode times keeps its
+split in scan shift, except the resets, which are timed in scan shift alone.
 
 ====================  =====  =========  ===========  ======================  ======================
 Port group            Dir    Clock      Mode         Late margin,            Early margin,
                                                      slow / fast             slow / fast
 ====================  =====  =========  ===========  ======================  ======================
-``disp_data``         in     core_clk   both         1.034 / 3.024           0.716 / 0.286
-``disp_last``         in     core_clk   both         2.138 / 3.483           0.893 / 0.323
-``disp_valid``        in     core_clk   both         2.222 / 3.461           0.236 / 0.093
-``res_ready``         in     core_clk   both         2.557 / 3.607           0.318 / 0.137
-``ring_in_data``      in     ring_clk   both         19.557 / 21.048         0.485 / 0.224
-``ring_in_valid``     in     ring_clk   both         20.076 / 21.209         0.485 / 0.223
-``scan_in[3:0]``      in     core_clk   both         **-3.249 / -2.909**     0.128 / 0.079
-``scan_in[4]``        in     ring_clk   both         2.096 / 2.961           0.457 / 0.255
-``core_rst_n``        in     core_clk   scan_shift   1.767 / 2.815           0.499 / 0.226
-``ring_rst_n``        in     ring_clk   scan_shift   1.724 / 2.786           0.784 / 0.362
-``disp_ready``        out    core_clk   both         2.457 / 3.375           0.297 / 0.171
-``res_data``          out    core_clk   both         2.480 / 3.417           0.228 / 0.129
-``res_last``          out    core_clk   both         2.842 / 3.570           0.327 / 0.187
-``res_status``        out    core_clk   both         2.604 / 3.475           0.340 / 0.202
-``res_valid``         out    core_clk   both         2.367 / 3.343           0.334 / 0.189
-``ring_out_data``     out    ring_clk   both         19.737 / 20.959         0.515 / 0.238
-``ring_out_valid``    out    ring_clk   both         20.113 / 21.116         0.518 / 0.238
-``scan_out[3:0]``     out    core_clk   both         **-3.370 / -2.986**     0.223 / 0.119
-``scan_out[4]``       out    ring_clk   both         1.089 / 2.483           0.290 / 0.104
+``disp_data``         in     core_clk   both         1.410 / 3.123           0.696 / 0.317
+``disp_last``         in     core_clk   both         1.550 / 3.205           1.288 / 0.535
+``disp_valid``        in     core_clk   both         2.564 / 3.610           0.219 / 0.128
+``res_ready``         in     core_clk   both         2.168 / 3.432           0.408 / 0.211
+``ring_in_data``      in     ring_clk   both         19.570 / 20.987         0.644 / 0.288
+``ring_in_valid``     in     ring_clk   both         19.872 / 21.108         0.666 / 0.303
+``scan_in[3:0]``      in     core_clk   both         0.568 / 1.641           0.577 / 0.279
+``scan_in[4]``        in     ring_clk   both         2.144 / 2.977           0.506 / 0.238
+``core_rst_n``        in     core_clk   scan_shift   2.087 / 2.958           0.638 / 0.314
+``ring_rst_n``        in     ring_clk   scan_shift   2.004 / 2.895           0.841 / 0.346
+``disp_ready``        out    core_clk   both         2.341 / 3.370           0.252 / 0.110
+``res_data``          out    core_clk   both         1.878 / 3.173           0.152 / 0.057
+``res_last``          out    core_clk   both         2.481 / 3.432           0.148 / 0.056
+``res_status``        out    core_clk   both         2.706 / 3.523           0.223 / 0.104
+``res_valid``         out    core_clk   both         2.315 / 3.352           0.239 / 0.107
+``ring_out_data``     out    ring_clk   both         19.260 / 20.747         0.887 / 0.398
+``ring_out_valid``    out    ring_clk   both         19.220 / 20.763         0.894 / 0.403
+``scan_out[3:0]``     out    core_clk   both         0.558 / 1.585           0.410 / 0.161
+``scan_out[4]``       out    ring_clk   both         0.990 / 2.431           0.358 / 0.202
 ====================  =====  =========  ===========  ======================  ======================
 
-Every port keeps within its budget at both corners in both modes except the
-``core_clk`` scan ports. L14's top passes those chains from its pins with no
-stage, so their late margins miss by up to 3.370 ns, and they will keep within
-the split only once the top has its scan stages. Take the engine's side of
-the split from its own sign-off. The engine laid out again with these
-constraints meets every port path in both modes at both corners, but its
-symbol memory read misses setup by 0.007 ns (*Thuban-TDEC design
-specification*, section SRAM read limit).
+Every port keeps within its budget at both corners in both modes. The
+smallest late margin is 0.558 ns, on ``scan_out[3:0]`` of ``u_engine3`` at
+the slow corner, and the smallest early margin 0.056 ns, on ``res_last`` of
+``u_engine2`` at the fast corner. The top's scan pin stages bring the
+``core_clk`` scan ports, which missed by up to 3.370 ns on L14, within their
+split. The engine's own side of the split is judged by its sign-off, which
+for release 2.0 is not yet recorded.
 
 Power
 -----
@@ -364,22 +391,31 @@ engine   Metal1 to Metal5     Metal1 rails, TopMetal1 straps 4 um wide, 34.1 um 
                               each rail (42 a rail), which are its supply pins, Metal5
                               straps over the symbol and extrinsic SRAMs, and the
                               forward-metric SRAMs joined to the TopMetal1 straps directly
-top      Metal1 to TopMetal1  Metal1 rails, TopMetal1 strap pairs at a 50 um pitch in the
-                              band, the channels and the top block, TopMetal1 straps at a
-                              25 um pitch over the burst store, and TopMetal2 straps over
-                              the whole L
+top      Metal1 to TopMetal1  Metal1 rails, TopMetal1 strap pairs in the band, the
+                              channels and the top block, TopMetal1 straps at half their
+                              pitch over the burst store, and TopMetal2 straps over the
+                              whole L
 =======  ===================  =============================================================
+
+The engines cover TopMetal1 over their whole outline, so the top's strap
+pairs in the two channels of the engine row are the only joins between the
+TopMetal2 straps over the row and the rest of the top's grid. The top's grid
+script (``flow/pdn/tdec_top.tcl``) therefore takes the TopMetal1 pitch nearest
+to 50 um, and the offset, that put a pair of 4 um straps into both channels,
+4 um clear of the engines. The engine's width follows its synthesis, so the
+pitch can differ between layouts. L15 took a pitch of 50 um with an offset of
+1.0 um, which gives 25 um over the burst store (``tdec_top/logs/pdn.log``).
 
 You connect the chip's grid to the block's TopMetal2 straps. They run east to
 west, 8 um wide, at a pitch of 50 um. Over the short leg they span
-x = 2,272.04 to 4,399.68 um, and from the band up they span x = 0 to
-4,399.68 um (L13).
+x = 2,278.76 to 4,414.08 um, and from the band up they span x = 0 to
+4,414.08 um (L15).
 
 =====  ==================================  ==========================================  ===========
 Rail   Strap centres in the short leg (y)  Strap centres in the band and long leg (y)  Pin shapes
 =====  ==================================  ==========================================  ===========
 VDD    10 to 1,610 um, 33 straps           1,660 to 3,360 um, 35 straps                103
-VSS    35 to 1,635 um, 33 straps           1,685 to 3,335 um, 34 straps                101
+VSS    35 to 1,635 um, 33 straps           1,685 to 3,385 um, 35 straps                103
 =====  ==================================  ==========================================  ===========
 
 The DEF also lists TopMetal1 stubs on the south edge of the top block (15 for
@@ -393,22 +429,31 @@ supply pins.
 
 The specification limits static IR drop to 3% per rail and shares it, 1.5%
 an engine and 1.5% the top, because the drops of the two levels add. Your
-chip grid's own drop to the straps is outside these figures, which the
-sign-off measures at the typical corner with ideal supplies on the level's
-pins.
+chip grid's own drop to the straps is outside these figures. The sign-off
+measures the drop at the typical corner with ideal supplies on the level's
+pins. Its figures below are still those of release 1.2, whose layout was
+L13, because release 2.0's sign-off is not yet recorded. The layout flow's
+own estimate on L15, at the slow corner (1.08 V) with the flow's power
+estimate, is given beside them.
 
-=============  ======  =============================  ========
+=============  ======  =============================  ==================================
 Level          Share   Measured, VDD / VSS            Run
-=============  ======  =============================  ========
-engine         1.5%    0.037% / 0.027%                SO11
-top            1.5%    0.050% / 0.061%                SO13
-both levels    3%      0.088% / 0.088%                ``make checks``
-=============  ======  =============================  ========
+=============  ======  =============================  ==================================
+engine         1.5%    0.037% / 0.027%                release 1.2 (SO21)
+top            1.5%    0.050% / 0.061%                release 1.2 (SO21)
+both levels    3%      0.088% / 0.088%                release 1.2 (``make checks``)
+engine         1.5%    0.14% / 0.15%                  L15, layout estimate
+top            1.5%    2.04% / 1.94%                  L15, layout estimate
+=============  ======  =============================  ==================================
 
 The sum over both levels comes from ``scripts/ir_total.py`` on the two
-sign-off reports. The workload power is 97.23 mW an engine at the typical
-corner (SO11), and 413.94 mW for the whole block with its four engines
-(SO13).
+sign-off reports. The layout estimate of L15's top exceeds its 1.5% share on
+both rails (22.0 mV and 21.0 mV worst, ``tdec_top/reports/ir_VDD.rpt`` and
+``ir_VSS.rpt``), against 1.25% and 1.08% for L8's top on the same estimate
+(F1). The sum over both levels, 2.18% and 2.09%, stays within 3%. The
+sign-off's figure for release 2.0 decides. The workload power of
+release 1.0 on L13 is 97.23 mW an engine at the typical corner (SO11), and
+413.94 mW for the whole block with its four engines (SO13).
 
 Resets
 ------
@@ -433,7 +478,7 @@ one domain acts on all levels at once.
        again at the third ``core_clk`` edge after the pin rises. The ring
        keeps forwarding frames and refuses those addressed to the core
        registers.
-     - 2 ``core_clk`` cycles (15.6 ns), with both clocks running
+     - 2 ``core_clk`` cycles (14.3 ns), with both clocks running
    * - ``ring_rst_n``
      - Loses the frames in the five ring nodes, with ``ring_out_valid`` at 0.
        The registers, the waveform table and all symbol, dispatch and payload
@@ -454,54 +499,67 @@ In functional operation you hold ``test_mode`` and ``scan_en`` at 0.
 on, and decoding then gives wrong payloads, so it serves scan alone. In scan
 shift (``constraints/tdec_top_scan_shift.sdc``) ``test_mode`` and ``scan_en``
 are 1, both clocks run at 25 ns (40 MHz), every port has 5 ns of input or
-output delay, and the SRAM enables are held off. Every flip-flop but the
-spares is a scan flip-flop, and no chain mixes clocks. The spare flip-flops,
-72 in each engine and 24 in the top, are on no chain (see `Spare cells`_).
-One of the top's, ``spare_c08_dff1``, holds CONTROL[2] from release 1.2: it
-is the one functional flip-flop outside the chains, so scan can neither set
-nor observe the clear-on-read bit, and faults on it and on the clear and
-read gates that it feeds are outside the scan test (DR-47).
+output delay, and the SRAM enables are held off. Every flip-flop is a scan
+flip-flop, and no chain mixes clocks. The spare flip-flops, 58 in each engine
+and 18 at the top, are scan flip-flops on the ``core_clk`` chains (see
+`Spare cells`_), and none is on a ``ring_clk`` chain. CONTROL[2] of the top is
+the register block's own scan flip-flop (``u_regs.clear_on_read``, on chain 21
+in L15), so scan sets and observes it like any other bit. The spare
+flip-flop outside the chains that held it in release 1.2 (DR-47) has no
+counterpart in release 2.0.
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, both on the notch edge.
 Each ``core_clk`` chain through an engine also holds two scan pin stages of the
 top, ``scan_head[15:0]`` after its ``scan_in`` pin and ``scan_tail[15:0]``
-before its ``scan_out`` pin. In release 2.0 the top's 5 ns port budget on the
-scan pins binds in ``func`` as well as in scan shift, which leaves about 1.9 ns
-from the clock to a ``scan_out`` pin at 7.143 ns, and the wire between the far
-engines and the notch pins alone takes 1.4 to 1.6 ns. The layout therefore
-fixes every stage 9 to 25 um from its pin after the first global placement
-(``flow/place/scan_stages.tcl``), so that the long wire lies between two
-flip-flops. A stage takes its scan input from its own D, so it shifts with
-``scan_en`` at 0 or 1, and the placement stitch of chains 20 to 22 leaves it
-out. Stages are reset by ``core_rst_n`` and hold no function, so the
+before its ``scan_out`` pin, 32 stages in all. In release 2.0 the top's 5 ns
+port budget on the scan pins binds in ``func`` as well as in scan shift, which
+leaves about 1.9 ns from the clock to a ``scan_out`` pin at 7.143 ns, and the
+wire between the far engines and the notch pins alone takes 1.4 to 1.6 ns.
+The layout therefore fixes every stage 9 to 25 um from its pin after the first
+global placement (``flow/place/scan_stages.tcl``), so that the long wire lies
+between two flip-flops. A stage takes its scan input from its own D, so it
+shifts with ``scan_en`` at 0 or 1, and the placement stitch of chains 20 to 22
+leaves it out. Stages are reset by ``core_rst_n`` and hold no function, so the
 interface is unchanged. The ``ring_clk`` chains through the engines have no
 stage, because their pin paths keep about 33 ns of slack, and a stage there
 would leave ``scan_out`` unknown until the first ``ring_clk`` edge after reset.
+
+The placement stitch (``flow/place/scan_stitch.tcl``) ends every chain on a
+flip-flop with a reset, and never on the first stage of a synchronizer. The
+last flip-flop of each chain therefore drives ``scan_out`` to a known value
+while its domain is in reset, before any clock edge. Spare flip-flops, whose
+reset input is tied high, are never the last.
 
 The chain reports (``tdec_top/reports/scan_chains.txt`` and
 ``tdec_engine/reports/scan_chains.txt`` of the build) give a line
 ``chain I CLOCK LENGTH stages N spares N`` for each chain. LENGTH counts the
 flip-flops of the chain less its stages, spares among them, and a chain shifts
-LENGTH plus its stages bits from pin to pin. The lengths below are from the
-first layout with the stages.
+LENGTH plus its stages bits from pin to pin. The figures below are those of
+L15.
 
-==========================  =========  ======================  ============  ======  ==================
-Chains                      Clock      Through                 Length        Stages  Bits shifted
-==========================  =========  ======================  ============  ======  ==================
-0-3, 5-8, 10-13, 15-18      core_clk   engines 0, 1, 2, 3      1,922, 1,923  2       1,924, 1,925
-4, 9, 14, 19                ring_clk   engines 0, 1, 2, 3      90 each       0       90
-20, 21                      core_clk   top                     1,473, 1,474  0       1,473, 1,474
-22                          ring_clk   top                     99            0       99
-==========================  =========  ======================  ============  ======  ==================
+==========================  =========  ==================  =============  ======  ==========  =============
+Chains                      Clock      Through             Length         Stages  Spares      Bits shifted
+==========================  =========  ==================  =============  ======  ==========  =============
+0-3, 5-8, 10-13, 15-18      core_clk   engines 0, 1, 2, 3  1,937 each     2       22, 16, 4,  1,939 each
+                                                                                  16
+4, 9, 14, 19                ring_clk   engines 0, 1, 2, 3  90 each        0       0           90 each
+20, 21                      core_clk   top                 1,482, 1,483   0       4, 14       1,482, 1,483
+22                          ring_clk   top                 99             0       0           99
+==========================  =========  ==================  =============  ======  ==========  =============
 
-``scripts/scan_shift.py`` shifted through all 23 chains of the routed
-netlist, and through the 5 chains of one engine alone, in simulation with no
-wrong bit (F4). It now also takes the chains that must hold stages
-(``SCAN_STAGED_CHAINS`` in the Makefile) and fails when one of them has
-other than two stages or another chain has any, since a missing stage also
-leaves the chain report one bit shorter and the shift alone would pass.
-Only shift is constrained. Capture with ``scan_en`` at 0 and
-``test_mode`` at 1 is not timed, and no test patterns were made.
+Every engine holds the same chains, so chains 0, 5, 10 and 15 carry 22
+spare flip-flops each, chains 2, 7, 12 and 17 carry 4, and the other
+``core_clk`` chains through the engines 16.
+
+``scripts/scan_shift.py`` shifts through all 23 chains of the routed netlists,
+and through the 5 chains of one engine alone, in simulation. It fails when a
+chain that must hold stages (``SCAN_STAGED_CHAINS`` in the Makefile) has other
+than two, when another chain has any, and when the netlists hold more spare
+flip-flops than the chain reports carry. Its last recorded run is release
+1.2's (F4), whose chains had no stages or spares and which shifted with no
+wrong bit. It has not yet been recorded on the netlists of L15. Only shift is
+constrained. Capture with ``scan_en`` at 0 and ``test_mode`` at 1 is not
+timed, and no test patterns were made.
 
 The SRAM wrappers (``rtl/common/tdec_sram_*.sv``) tie off the macros' test and
 delay pins. No BIST pin of any SRAM reaches a port of the block, so the
@@ -532,96 +590,108 @@ memory arrays can be tested only through the decoder's function.
      - held off while ``scan_en`` is 1
 
 
+
 Spare cells
 -----------
 
-Release 1.1 adds spare cells to both levels for a later fix in metal alone.
-A cluster holds two NAND2, a NAND3, two NOR2, a NOR3, an AOI21, an OAI21, an
-AOI22, two inverters, two buffers, a two-input multiplexer and two
-flip-flops with reset (``sg13g2_dfrbpq_1``), with every input tied low
-through five tie cells, and its outputs open. The unused flip-flops sit in
-reset with their clocks held low, take no part in scan and appear in no
-timing view. Instance names are ``spare_CLUSTER_CELL`` (such as ``spare_c07_mux20``)
-and tie nets ``spare_CLUSTER_tieN_low``. *Thuban-TDEC design
-specification*, section Release 1.1, gives the derivation and the layers
-that a metal-only fix may touch: Metal1 to TopMetal2 and their vias, with
-signals on Metal2 to Metal5 in an engine and on Metal2 to TopMetal1 at the
-top.
+Both levels carry clusters of spare cells for a later fix in the metal layers
+alone. A cluster holds the cell mix of release 1.1: two NAND2, a NAND3, two
+NOR2, a NOR3, an AOI21, an OAI21, an AOI22, two inverters, two buffers, a
+two-input multiplexer and two flip-flops. In release 2.0 the flip-flops are
+scan flip-flops with reset (``sg13g2_sdfrbpq_1``). Each takes ``D`` from a
+low tie, ``RESET_B`` from a high tie, ``CLK`` from ``core_clk`` and ``SCE``
+from ``scan_en``, and sits on a ``core_clk`` chain, so that state which a fix
+adds stays on a chain. Every gate input is tied low through five
+``sg13g2_tielo`` cells of at most eight inputs each, and one ``sg13g2_tiehi``
+holds the two resets high. The outputs are open. A cluster is 22 cells.
+Instance names are ``spare_CLUSTER_CELL`` (such as ``spare_c07_mux20``), and
+tie nets ``spare_CLUSTER_tieN_low`` and ``spare_CLUSTER_tieN_high``.
+*Thuban-TDEC design specification*, section Spare cells, gives the derivation,
+and its section Metal-only changes the layers that a metal-only fix may touch:
+Metal1 to TopMetal2 and their vias, with signals on Metal2 to Metal5 in an
+engine and on Metal2 to TopMetal1 at the top.
 
-Each engine holds 36 clusters (10,386 um2, 1.00% of its logic area) and the
-top 12 (3,462 um2, 1.02%). The boxes below enclose each cluster's cells, from
-the patch stage's report (``LEVEL/reports/patch_cells.rpt``, run P1). A few
-cells that found no free site clear of the base wires near their cluster
-stand up to 120 um away, which widens clusters c04 and c08 of the engine.
+No spare flip-flop is on a ``ring_clk`` chain. A metal-only fix that adds
+state in the ring domain of either level, such as a bit of a ring node,
+therefore takes a spare flip-flop off its ``core_clk`` chain and leaves it
+outside the chains, because a chain never mixes clocks. Scan then neither
+sets nor observes that bit. This is the alternative that design review
+finding DR-51 names to stitching a spare pair into each level's ``ring_clk``
+chain, and it stands for release 2.0.
 
-Spare clusters of the engine (each of the four copies, in the engine's own coordinates):
+The clusters are placed by ``flow/place/spares.tcl`` after the first global
+placement and before the scan stitch, which takes their flip-flops into the
+chains. Three stand beside the control logic (two at ``u_ctrl`` and one at
+``u_ring_node`` in the engine, two at ``u_regs`` and one at ``u_ring_node`` at
+the top). The rest are shared over a grid of the core (6 x 6 bins in the
+engine, 8 x 6 at the top) in proportion to the logic area of each bin, and
+each point moves to the nearest 30 x 30 um square with twice a cluster's area
+free. Legalization then sets each cell on a free site next to its point.
 
-========  ======================  ======================  ==========================
-Cluster   x (um)                  y (um)                  Placed
-========  ======================  ======================  ==========================
-c00       648.0 to 675.4          257.0 to 275.9          beside u_ctrl
-c01       678.7 to 712.8          253.3 to 275.9          beside u_ctrl
-c02       1,409.3 to 1,435.7      83.2 to 105.8           beside u_ring_node
-c03       91.7 to 122.4           423.4 to 446.0          logic bin 0,1
-c04       30.2 to 119.0           706.9 to 858.1          logic bin 0,2
-c05       7.2 to 41.3             1,168.0 to 1,186.9      logic bin 0,3
-c06       74.9 to 107.0           1,209.6 to 1,236.1      logic bin 0,4
-c07       409.4 to 440.2          415.8 to 434.7          logic bin 1,1
-c08       457.0 to 487.2          710.6 to 790.0          logic bin 1,2
-c09       443.0 to 480.0          948.8 to 979.0          logic bin 1,3
-c10       410.9 to 438.2          1,194.5 to 1,213.4      logic bin 1,4
-c11       649.9 to 679.7          336.4 to 351.5          logic bin 2,1
-c12       671.0 to 697.9          1,134.0 to 1,152.9      logic bin 2,4
-c13       829.9 to 859.2          234.4 to 257.0          logic bin 3,0
-c14       930.2 to 960.5          400.7 to 419.6          logic bin 3,1
-c15       766.6 to 827.0          706.9 to 744.7          logic bin 3,2
-c16       790.1 to 815.0          1,005.5 to 1,024.4      logic bin 3,3
-c17       796.3 to 828.0          1,171.8 to 1,198.3      logic bin 3,4
-c18       941.8 to 969.6          1,515.8 to 1,534.7      logic bin 3,5
-c19       923.0 to 955.7          11.3 to 37.8            logic bin 4,0
-c20       1,276.8 to 1,304.2      189.0 to 215.5          logic bin 4,0
-c21       851.5 to 880.3          551.9 to 574.6          logic bin 4,1
-c22       1,290.2 to 1,320.0      415.8 to 438.5          logic bin 4,1
-c23       948.0 to 980.2          740.9 to 763.6          logic bin 4,2
-c24       1,215.8 to 1,244.6      756.0 to 790.0          logic bin 4,2
-c25       960.5 to 987.4          895.9 to 914.8          logic bin 4,3
-c26       1,159.2 to 1,184.6      873.2 to 892.1          logic bin 4,3
-c27       988.8 to 1,019.5        1,277.6 to 1,292.8      logic bin 4,4
-c28       1,000.8 to 1,027.7      1,304.1 to 1,323.0      logic bin 4,4
-c29       1,021.0 to 1,051.7      1,459.1 to 1,489.3      logic bin 4,5
-c30       1,317.6 to 1,345.0      151.2 to 170.1          logic bin 5,0
-c31       1,309.0 to 1,338.2      434.7 to 453.6          logic bin 5,1
-c32       1,301.3 to 1,336.8      676.6 to 695.5          logic bin 5,2
-c33       1,389.6 to 1,419.8      1,035.7 to 1,054.6      logic bin 5,3
-c34       1,413.1 to 1,435.2      1,103.8 to 1,126.4      logic bin 5,4
-c35       1,276.8 to 1,307.5      1,425.1 to 1,444.0      logic bin 5,5
-========  ======================  ======================  ==========================
+Each engine holds 29 clusters (638 cells, 58 flip-flops, 9,419 um2) and the
+top 9 (198 cells, 18 flip-flops, 2,923 um2), from the levels' ``spares.rpt``
+of L15. The tables below give the box that encloses each cluster's cells in
+the routed DEF of L15 and the reason for its point. They are written by
+``scripts/integration_tables.py`` (``spares_tdec_engine`` and
+``spares_tdec_top``) from ``LEVEL/reports/spares.rpt`` and the level's DEF.
+
+Spare clusters of the engine (each of the four copies, in the engine's own
+coordinates):
+
+=======  ==================  ==================  =====  ==================
+Cluster  x (um)              y (um)              Cells  Placed
+=======  ==================  ==================  =====  ==================
+c00      781.4 to 812.2      249.5 to 268.4      22     beside u_ctrl
+c01      743.5 to 772.3      257.0 to 272.2      22     beside u_ctrl
+c02      1,310.4 to 1,342.6  45.4 to 60.5        22     beside u_ring_node
+c03      10.1 to 39.4        313.7 to 332.6      22     logic bin 0,1
+c04      198.7 to 232.3      1,255.0 to 1,270.1  22     logic bin 0,4
+c05      509.3 to 541.4      340.2 to 355.3      22     logic bin 1,1
+c06      468.5 to 490.6      774.9 to 793.8      22     logic bin 1,2
+c07      459.8 to 490.6      839.2 to 854.3      22     logic bin 1,3
+c08      460.3 to 490.6      1,217.2 to 1,232.3  22     logic bin 1,4
+c09      619.7 to 654.2      374.2 to 393.1      22     logic bin 2,1
+c10      742.6 to 773.3      1,096.2 to 1,111.3  22     logic bin 2,4
+c11      719.5 to 750.7      283.5 to 298.6      22     logic bin 3,0
+c12      871.7 to 902.9      453.6 to 472.5      22     logic bin 3,1
+c13      832.3 to 865.0      604.8 to 619.9      22     logic bin 3,2
+c14      741.6 to 774.7      854.3 to 869.4      22     logic bin 3,3
+c15      902.9 to 935.0      1,300.3 to 1,315.4  22     logic bin 3,4
+c16      817.9 to 850.6      1,595.2 to 1,610.3  22     logic bin 3,5
+c17      1,272.0 to 1,303.7  340.2 to 355.3      22     logic bin 4,0
+c18      979.7 to 1,013.3    378.0 to 393.1      22     logic bin 4,1
+c19      1,090.1 to 1,123.2  676.6 to 691.7      22     logic bin 4,2
+c20      1,022.9 to 1,051.2  1,035.7 to 1,054.6  22     logic bin 4,3
+c21      960.0 to 997.9      1,255.0 to 1,270.1  22     logic bin 4,4
+c22      1,141.9 to 1,172.6  1,610.3 to 1,625.4  22     logic bin 4,5
+c23      1,408.3 to 1,440.5  257.0 to 272.2      22     logic bin 5,0
+c24      1,249.9 to 1,281.6  408.2 to 423.4      22     logic bin 5,1
+c25      1,423.7 to 1,440.5  570.8 to 593.5      22     logic bin 5,2
+c26      1,348.3 to 1,380.0  824.0 to 839.2      22     logic bin 5,3
+c27      1,348.3 to 1,382.4  1,126.4 to 1,141.6  22     logic bin 5,4
+c28      1,342.1 to 1,373.3  1,519.6 to 1,534.7  22     logic bin 5,5
+=======  ==================  ==================  =====  ==================
 
 Spare clusters of the top:
 
-========  ======================  ======================  ==========================
-Cluster   x (um)                  y (um)                  Placed
-========  ======================  ======================  ==========================
-c00       2,703.8 to 2,737.0      1,266.3 to 1,289.0      beside u_regs
-c01       2,736.0 to 2,766.2      1,277.6 to 1,296.5      beside u_regs
-c02       2,431.7 to 2,462.9      1,553.6 to 1,580.0      beside u_ring_node
-c03       1,686.2 to 1,715.5      1,708.6 to 1,727.5      logic bin 2,3
-c04       2,587.2 to 2,615.0      359.1 to 374.2          logic bin 4,0
-c05       2,317.4 to 2,346.7      926.1 to 948.8          logic bin 4,1
-c06       2,656.3 to 2,683.7      877.0 to 895.9          logic bin 4,1
-c07       2,305.0 to 2,335.7      1,398.6 to 1,417.5      logic bin 4,2
-c08       2,382.2 to 2,412.5      1,447.7 to 1,470.4      logic bin 4,2
-c09       2,674.1 to 2,705.3      1,444.0 to 1,466.6      logic bin 4,2
-c10       2,794.6 to 2,823.8      1,478.0 to 1,496.9      logic bin 4,2
-c11       2,786.4 to 2,805.1      1,277.6 to 1,300.3      logic bin 5,2
-========  ======================  ======================  ==========================
+=======  ==================  ==================  =====  ==================
+Cluster  x (um)              y (um)              Cells  Placed
+=======  ==================  ==================  =====  ==================
+c00      2,606.4 to 2,639.0  1,398.6 to 1,417.5  22     beside u_regs
+c01      2,515.2 to 2,546.9  1,247.4 to 1,266.3  22     beside u_regs
+c02      2,536.3 to 2,569.0  1,512.0 to 1,527.1  22     beside u_ring_node
+c03      2,597.8 to 2,629.4  378.0 to 393.1      22     logic bin 4,0
+c04      2,545.4 to 2,581.9  967.7 to 982.8      22     logic bin 4,1
+c05      2,330.4 to 2,367.8  1,398.6 to 1,413.7  22     logic bin 4,2
+c06      2,485.0 to 2,517.1  1,398.6 to 1,413.7  22     logic bin 4,2
+c07      2,758.6 to 2,788.8  1,447.7 to 1,470.4  22     logic bin 4,2
+c08      2,806.1 to 2,840.2  1,243.6 to 1,262.5  22     logic bin 5,2
+=======  ==================  ==================  =====  ==================
 
-Release 1.2 uses six of the top's spares, in clusters c08 and c09:
-``spare_c08_dff1`` (CONTROL[2]), ``spare_c08_mux20``, ``spare_c08_nand30``,
-``spare_c08_nand20``, ``spare_c09_oai210`` and ``spare_c09_inv1``. Their tie
-inputs are cut and they are wired into the register block in metal; the
-others stay tied. The engines' spares are all unused. *Thuban-TDEC design
-specification*, section Release 1.2, gives the mapping.
+Every spare of release 2.0 is unused. The names repeat those of release 1.2,
+but the cells are new: ``spare_c08_dff1`` of the top, which held CONTROL[2]
+in release 1.2, is now an unused spare flip-flop of cluster c08, and
+CONTROL[2] is ``u_regs.clear_on_read``.
 
 Keep-outs
 ---------
@@ -637,26 +707,24 @@ wires to them cross the notch edge on Metal3.
 Hand-off files
 --------------
 
-``make handoff`` collects the views of a build's final sets of ``RELEASE``
-(for release 1.2 the engine's patch set and the top's respin set) into one
-folder (``$(BUILD)/handoff`` by default, or ``HANDOFF_DIR``) with a manifest,
-``manifest.tsv``, that names for each file its size, its checksum, the build
-it came from, the commit and the command that made it (``flow/handoff.mk``
-and ``flow/handoff/``). The views of release 1.2 were made by ``make
-handoff`` in the clean checkout of commit ``f0625cb`` in which ``make
-signoff`` had built build b21, at 4 layout threads, and the manifest check
-passed with 30 views.
+``make handoff`` collects the views of a build's final sets, for release 2.0
+the ECO set of each level, into one folder (``$(BUILD)/handoff`` by default,
+or ``HANDOFF_DIR``) with a manifest, ``manifest.tsv``, that names for each
+file its size, its checksum, the build it came from, the commit and the
+command that made it (``flow/handoff.mk`` and ``flow/handoff/``). The views
+of release 2.0 are the hand-off of L15, made by ``make handoff`` at commit
+``fe49963`` on build b30, whose manifest lists 30 views.
 
 ===================================  ===============================================  ==============================================================
 View                                 Files                                            How it is made
 ===================================  ===============================================  ==============================================================
-GDS of the engine                    ``tdec_engine.gds``                              copied from the engine's patch stage
-GDS of the top, merged               ``tdec_top.gds``                                 copied from the top's respin stage, which merges the four engines'
+GDS of the engine                    ``tdec_engine.gds``                              copied from the engine's ECO stage
+GDS of the top, merged               ``tdec_top.gds``                                 copied from the top's ECO stage, which merges the four engines'
                                                                                       and the SRAMs' GDS into it (``flow/finish/merge_gds.py``)
-LEF of the engine                    ``tdec_engine.lef``                              copied from the patched engine's abstract (``abstract_patch``)
+LEF of the engine                    ``tdec_engine.lef``                              copied from the engine's abstract (``abstract``)
 LEF of the subsystem                 ``tdec_top.lef``                                 ``flow/handoff/lef.tcl`` on the top's final database: the L, the
                                                                                       pins and the blockages by layer
-Liberty of the engine                ``tdec_engine_slow.lib``, ``_typ``, ``_fast``    copied from the patched engine's abstract, one session a corner
+Liberty of the engine                ``tdec_engine_slow.lib``, ``_typ``, ``_fast``    copied from the engine's abstract, one session a corner
 Liberty of the subsystem             ``tdec_top_slow.lib``, ``_typ``, ``_fast``       ``flow/handoff/liberty.tcl``, one session a corner on the top's
                                                                                       final database, with the engine's view and the top's SPEF of
                                                                                       that corner
@@ -684,25 +752,28 @@ and SPEF above and each engine's SPEF read at its instance, as
 What was not checked
 --------------------
 
-- The top's whole sign-off of release 1.2 (SO22) gave SIGNOFF OPEN: 30
-  checks passed, DRC, LVS, levels and the frozen check against release 1.1's
-  top (base layers included) among them, and the outline goal is open. The
-  engine's run (SO21) gave SIGNOFF PASS. Both levels' DRC and LVS take the
-  kit's SRAMs for black boxes, and the top's take each engine for the black
-  box that passed in SO21; the space between neighbouring SRAMs is checked by
-  ``scripts/sram_gaps.py`` on the engine's GDS (F4).
+- Release 2.0 is not signed off. Its whole sign-off of both levels is not yet
+  recorded, so the last verdicts are release 1.2's: SIGNOFF PASS for the
+  engine (SO21) and SIGNOFF OPEN for the top (SO22), with 30 checks passed
+  and the outline goal open. In release 1.2 both levels' DRC and LVS took the
+  kit's SRAMs for black boxes, and the top's took each engine for the black
+  box that passed in SO21. The space between neighbouring SRAMs was last
+  checked by ``scripts/sram_gaps.py`` on release 1.2's engine GDS (F4).
+- The flat checks of release 2.0 on the netlists of L15 (flat timing on the
+  sign-off's extraction, the scan flush and the IR-drop sum) are not yet
+  recorded. Their figures in these notes are release 1.2's and are marked so.
+- The layout flow's IR-drop estimate of L15's top is 2.04% on VDD and 1.94%
+  on VSS at the slow corner, above the top's share of 1.5%, and the
+  sign-off's figure for release 2.0 is not yet recorded.
 - No drop was computed from your grid, and current density was not judged.
-- The engines' scan ports miss their late scan shift port budgets by up to
-  1.576 ns at the slow corner, while flat timing through them passes in both
-  modes (F4).
-- CONTROL[2] (``spare_c08_dff1``) is on no scan chain, so scan does not test
-  it or the gates that it feeds (DR-47).
-- The hand-off SPEF carries one nominal extraction at both corners, and flat
-  timing of release 1.2 on the sign-off's own extraction was not run. On L8 that
-  extraction took 0.106 ns off the flat setup slack and 0.074 ns off the hold
-  slack (F1).
+- A metal-only fix that adds ``ring_clk`` state in either level takes a
+  spare flip-flop outside the scan chains, because no spare stands on a
+  ``ring_clk`` chain (DR-51).
+- The hand-off SPEF carries one nominal extraction at both corners. Flat
+  timing on the sign-off's own extraction was last run on L8, where it took
+  0.106 ns off the flat setup slack and 0.074 ns off the hold slack (F1).
 - The typical corner, crosstalk, pulse width and scan capture were not timed
   flat.
 - The kit's extra DRC rules are left out of sign-off, and the GDS holds no
   metal fill.
-- The outline is 11.149 mm2 against the specification's 7 mm2 (DR-9).
+- The outline is 11.236 mm2 against the specification's 7 mm2 (DR-9).

@@ -24,7 +24,7 @@ Both levels have the same clock and reset inputs.
      - Meaning
    * - ``core_clk``
      - clock
-     - 128 MHz (7.81 ns). All ports except the ring and test ports are
+     - 140 MHz (7.143 ns). All ports except the ring and test ports are
        sampled and driven on its rising edge.
    * - ``ring_clk``
      - clock
@@ -162,15 +162,17 @@ directly, as AXI4-Stream needs.
      - 23
      - both
      - Scan chain inputs. Bits [19:0] go to the engines, five each in
-       index order.
+       index order. The top passes each engine's four ``core_clk`` chains
+       through a flip-flop of its own at each end.
    * - ``scan_out``
      - out
      - 23
      - both
      - Scan chain outputs, in the same order.
 
-The chains are stitched in the layout flow. In the RTL ``scan_in`` is unread
-and ``scan_out`` is 0.
+The chains are stitched in the layout flow. In the RTL ``scan_in`` reaches
+no output and ``scan_out`` is 0, because the engines' ``scan_out`` are 0 there
+and the top's pin stages only pass them on.
 
 Engine ports
 ------------
@@ -700,10 +702,12 @@ Latency and time-out
 
 A node that passes a frame on sends its first byte 10 ``ring_clk`` cycles
 after the first byte reached it. The node that executes a frame needs 3 or 4
-cycles more for the access across the clock domains, with ``core_clk`` at
-128 MHz. With the output register of the top, a frame goes round the ring in
-51 cycles, counted from its first byte at ``ring_in`` to its first byte at
-``ring_out``, and in 54 or 55 cycles if a node executes it.
+cycles more for the access across the clock domains. Its core side makes the
+access and returns the acknowledge within four ``core_clk`` cycles of the
+request (28.6 ns at 140 MHz), inside one ``ring_clk`` cycle. With the output
+register of the top, a frame goes round the ring in 51 cycles, counted from
+its first byte at ``ring_in`` to its first byte at ``ring_out``, and in 54 or
+55 cycles if a node executes it.
 
 A frame that has not returned 64 ``ring_clk`` cycles after its first byte was
 sent will not return. The master then treats it as lost, keeps
@@ -1090,7 +1094,7 @@ The four engines have the same registers.
      - RO
      - Engine identifier: [31:16] 0x7DEC, the product code; [15:8] 0x0E, an
        engine; [7:0] the revision of the engine's logic, 0x00 in releases 1.0
-       to 1.2.
+       to 2.0.
      - 0x7DEC0E00
    * - 0x01
      - CONTROL
@@ -1225,7 +1229,7 @@ rises.
 Reset widths
 ~~~~~~~~~~~~
 
-Hold ``core_rst_n`` low for at least 2 ``core_clk`` cycles (15.6 ns) and
+Hold ``core_rst_n`` low for at least 2 ``core_clk`` cycles (14.3 ns) and
 ``ring_rst_n`` for at least 2 ``ring_clk`` cycles (80 ns), with both clocks
 running. The design itself needs less. In functional mode each reset input
 reaches only the synchronizer flip-flops of its level, which are cleared
@@ -1233,7 +1237,7 @@ asynchronously, so any pulse longer than their minimum reset pulse width
 (under 1 ns at the slow corner) resets the whole domain at both levels. The
 synchronizer then holds the domain in reset until the second edge of its
 clock after the input rises. Inside a level the ring reset therefore lasts at
-least one ``ring_clk`` cycle, which is five ``core_clk`` cycles, and the core
+least one ``ring_clk`` cycle, which is 5.6 ``core_clk`` cycles, and the core
 side of each node sees both of its edges. The ring side can miss a core
 reset of less than about one ``ring_clk`` cycle. This is harmless, because
 the access of a frame is then either made after the reset and answered 0x01,

@@ -422,7 +422,9 @@ with scan flip-flops in place of its plain ones. Every gate input is tied low th
 ``sg13g2_tielo`` cells of at most eight inputs each, and one ``sg13g2_tiehi`` holds the flip-flops'
 ``RESET_B`` high. Each flip-flop takes ``D`` from a low tie, ``CLK`` from the ``core_clk`` port's
 net and ``SCE`` from ``scan_en``, and the placement stitch takes it into a ``core_clk`` chain. State
-that a fix adds is therefore on a chain, and the scan flush shifts through every spare. A cluster is
+that a fix adds is therefore on a chain, and the scan flush shifts through every spare. No spare
+flip-flop is on a ``ring_clk`` chain, so a fix that adds state in the ring domain takes a spare off
+its ``core_clk`` chain and leaves that bit outside the chains (DR-51). A cluster is
 22 cells and 324.8 um2. The gates and ties are kept from later repair by ``set_dont_touch``, and the
 flip-flops are not, because the clock tree builder must reach them. Instances are named
 ``spare_CLUSTER_CELL`` (such as ``spare_c07_dff1``), and tie nets ``spare_CLUSTER_tieN_low`` and
@@ -440,13 +442,14 @@ point of every cluster.
 ========  =============  ==========  ==================  ==================
 Level     Logic area     Clusters    Spare flip-flops    Spare area
 ========  =============  ==========  ==================  ==================
-engine    954,237 um2    29          58                  9,419 um2, 0.99%
+engine    939,364 um2    29          58                  9,419 um2, 0.99%
 top       303,747 um2    9           18                  2,923 um2, 0.96%
 ========  =============  ==========  ==================  ==================
 
-The figures are from the floorplan and placement logs of the first 7.143 ns layout with spares. There
-the engine's spare flip-flops fell 20, 12, 12 and 14 on chains 0 to 3, and the top's 4 and 14 on
-chains 20 and 21.
+The figures are from the floorplan and placement logs of layout run L15. There the engine's spare
+flip-flops fell 22, 16, 4 and 16 on chains 0 to 3, and the top's 4 and 14 on chains 20 and 21.
+Counted from the synthesized logic, as the floorplan counts, the clusters do not follow the area that
+timing-driven placement adds, so the floorplan and the placement agree on their number.
 
 Clocks
 ------
@@ -508,8 +511,9 @@ At the fast corner (1.32 V, -40 C, SRAMs at -55 C) the access is 2.390 ns, 2.377
 and every read has more than 4.3 ns of margin at 7.143 ns. At the slow corner the 512-word reads
 need an advance of 0.107 ns (512x64) and 0.070 ns (512x32) before any wire, and 0.190 ns and
 0.153 ns with ``sg13g2_sdfrbpq_1`` capturing. The engine's clock tree aims the SRAM clock pins
-0.25 ns ahead and hangs none beyond 0.28 ns. The routed engine of run L14 ends 0.18 to 0.21 ns
-ahead, which leaves the symbol memory's read 0.073 to 0.103 ns at 7.143 ns for the wire from the
+0.25 ns ahead and hangs none beyond 0.28 ns, through a buffer of the SRAM's own one stage further up
+the tree where one buffer's delay falls short. The routed engine of run L15 ends 0.187 to 0.218 ns
+ahead, which leaves the symbol memory's read about 0.08 to 0.11 ns at 7.143 ns for the wire from the
 macro to its register and for clock variation, and an engine that ends less than about 0.19 ns
 ahead can miss there.
 
@@ -529,8 +533,8 @@ Macro               Corner   A_DIN      A_ADDR    A_MEN     A_WEN     A_DIN dela
 64x64               fast     0.441 ns   0.462 ns  0.300 ns  0.298 ns  0.331 / 0.151 ns
 ==================  =======  =========  ========  ========  ========  ===============================
 
-The advance shrinks with the clock tree's delays at the fast corner (0.05 to 0.08 ns where the slow
-corner had 0.13 to 0.19 ns, run F4), so the fast column with a = 0 bounds the delay there. The hold
+The advance shrinks with the clock tree's delays at the fast corner (0.077 to 0.107 ns in the
+hand-off of L15, where the slow corner has 0.187 to 0.252 ns), so the fast column with a = 0 bounds the delay there. The hold
 repair of each level inserts these delays, and ``scripts/hold_buffers.py`` holds their share of the
 cell area to the limit of 2%.
 
