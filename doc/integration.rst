@@ -19,10 +19,11 @@ reports are named L15, and the budget and clock figures of ``make handoff`` on
 that build are named the hand-off of L15. The record of each run is in
 ``runs/``. Both levels meet setup and hold on their routed sets at 7.143 ns,
 the engine by +0.048 and +0.094 ns and the top by +0.089 and +0.076 ns (L15).
-The block is not signed off. Release 2.0's sign-off and its flat checks are
-not yet recorded, so every figure below that rests on them is still release
-1.2's and is marked so. The section `What was not checked`_ lists every open
-item that concerns you.
+The engine is signed off (SIGNOFF PASS, run SO27). The top is not: its
+sign-off (SO28) fails the gate simulation from one random start, listed as a
+tool item, and leaves open the outline goal and two runs of the locked
+testbench at 7.143 ns. The own flat checks of both levels are run F6. The
+section `What was not checked`_ lists every open item that concerns you.
 
 Outline
 -------
@@ -374,8 +375,8 @@ smallest late margin is 0.558 ns, on ``scan_out[3:0]`` of ``u_engine3`` at
 the slow corner, and the smallest early margin 0.056 ns, on ``res_last`` of
 ``u_engine2`` at the fast corner. The top's scan pin stages bring the
 ``core_clk`` scan ports, which missed by up to 3.370 ns on L14, within their
-split. The engine's own side of the split is judged by its sign-off, which
-for release 2.0 is not yet recorded.
+split. The engine's own side of the split is judged by its sign-off, whose
+port paths all pass in both modes at both corners (SO27).
 
 Power
 -----
@@ -431,17 +432,15 @@ The specification limits static IR drop to 3% per rail and shares it, 1.5%
 an engine and 1.5% the top, because the drops of the two levels add. Your
 chip grid's own drop to the straps is outside these figures. The sign-off
 measures the drop at the typical corner with ideal supplies on the level's
-pins. Its figures below are still those of release 1.2, whose layout was
-L13, because release 2.0's sign-off is not yet recorded. The layout flow's
-own estimate on L15, at the slow corner (1.08 V) with the flow's power
-estimate, is given beside them.
+pins. The layout flow's own estimate on L15, at the slow corner (1.08 V)
+with the flow's power estimate, is given beside the sign-off's figures.
 
 =============  ======  =============================  ==================================
 Level          Share   Measured, VDD / VSS            Run
 =============  ======  =============================  ==================================
-engine         1.5%    0.037% / 0.027%                release 1.2 (SO21)
-top            1.5%    0.050% / 0.061%                release 1.2 (SO21)
-both levels    3%      0.088% / 0.088%                release 1.2 (``make checks``)
+engine         1.5%    0.025% / 0.031%                SO27
+top            1.5%    0.043% / 0.033%                SO28
+both levels    3%      0.068% / 0.063%                F6 (``make checks``)
 engine         1.5%    0.14% / 0.15%                  L15, layout estimate
 top            1.5%    2.04% / 1.94%                  L15, layout estimate
 =============  ======  =============================  ==================================
@@ -450,10 +449,12 @@ The sum over both levels comes from ``scripts/ir_total.py`` on the two
 sign-off reports. The layout estimate of L15's top exceeds its 1.5% share on
 both rails (22.0 mV and 21.0 mV worst, ``tdec_top/reports/ir_VDD.rpt`` and
 ``ir_VSS.rpt``), against 1.25% and 1.08% for L8's top on the same estimate
-(F1). The sum over both levels, 2.18% and 2.09%, stays within 3%. The
-sign-off's figure for release 2.0 decides. The workload power of
-release 1.0 on L13 is 97.23 mW an engine at the typical corner (SO11), and
-413.94 mW for the whole block with its four engines (SO13).
+(F1). The sign-off's figures, which the specification's limits judge, are
+far lower, because the sign-off feeds each level over all its supply pins.
+The workload power of release 2.0 at 7.143 ns is 107.05 mW an engine at the
+typical corner (SO27), and 455.72 mW for the whole block with its four
+engines (SO28), against 97.23 mW and 413.94 mW for release 1.0 at 7.81 ns
+(SO11, SO13).
 
 Resets
 ------
@@ -555,9 +556,10 @@ spare flip-flops each, chains 2, 7, 12 and 17 carry 4, and the other
 and through the 5 chains of one engine alone, in simulation. It fails when a
 chain that must hold stages (``SCAN_STAGED_CHAINS`` in the Makefile) has other
 than two, when another chain has any, and when the netlists hold more spare
-flip-flops than the chain reports carry. Its last recorded run is release
-1.2's (F4), whose chains had no stages or spares and which shifted with no
-wrong bit. It has not yet been recorded on the netlists of L15. Only shift is
+flip-flops than the chain reports carry. On the routed netlists of L15 it
+shifted 34,448 flip-flops through the 23 chains, 32 stages and 250 spares
+among them, and 7,838 through one engine's 5 chains, with no wrong bit (F6).
+Only shift is
 constrained. Capture with ``scan_en`` at 0 and ``test_mode`` at 1 is not
 timed, and no test patterns were made.
 
@@ -752,19 +754,17 @@ and SPEF above and each engine's SPEF read at its instance, as
 What was not checked
 --------------------
 
-- Release 2.0 is not signed off. Its whole sign-off of both levels is not yet
-  recorded, so the last verdicts are release 1.2's: SIGNOFF PASS for the
-  engine (SO21) and SIGNOFF OPEN for the top (SO22), with 30 checks passed
-  and the outline goal open. In release 1.2 both levels' DRC and LVS took the
-  kit's SRAMs for black boxes, and the top's took each engine for the black
-  box that passed in SO21. The space between neighbouring SRAMs was last
-  checked by ``scripts/sram_gaps.py`` on release 1.2's engine GDS (F4).
-- The flat checks of release 2.0 on the netlists of L15 (flat timing on the
-  sign-off's extraction, the scan flush and the IR-drop sum) are not yet
-  recorded. Their figures in these notes are release 1.2's and are marked so.
+- The top is not signed off. Its sign-off (SO28) gives SIGNOFF FAIL on the
+  gate simulation of the final netlist from random start 2, which is listed
+  in ``signoff/pending`` as a tool item, and leaves open the outline goal and
+  the testbench run ``reset_commit`` in the coverage and mutant builds. The
+  engine gives SIGNOFF PASS (SO27). Both levels' DRC and LVS take the kit's
+  SRAMs for black boxes, and the top's take each engine for the black box
+  that passed in SO27. ``scripts/sram_gaps.py`` finds no space marker between
+  neighbouring SRAMs of the engine's GDS (F6).
 - The layout flow's IR-drop estimate of L15's top is 2.04% on VDD and 1.94%
-  on VSS at the slow corner, above the top's share of 1.5%, and the
-  sign-off's figure for release 2.0 is not yet recorded.
+  on VSS at the slow corner, above the top's share of 1.5%. The sign-off's
+  figures, with ideal supplies on every pin, are 0.043% and 0.033% (SO28).
 - No drop was computed from your grid, and current density was not judged.
 - A metal-only fix that adds ``ring_clk`` state in either level takes a
   spare flip-flop outside the scan chains, because no spare stands on a
