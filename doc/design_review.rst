@@ -691,8 +691,10 @@ sign-off command gives them.
      - None in RTL unless the profile shows these groups failing. The run
        record of the 2.0 engine names these paths in the profile groups
        before and after the change.
-     - Open. The engine's sign-off timing at the slow corner on the 2.0
-       routed set, and the profile of endpoints by unit.
+     - The engine's sign-off on L15 (SO27) meets setup at every endpoint
+       at the slow corner, worst +0.069 ns on the symbol memory's read, so
+       none of these paths fails. No profile of endpoints by unit was made
+       on the 2.0 routed set, which stays open.
    * - DR-53
      - Equality of 5357c5b with release 1.2. The engine bench (13 of 13)
        and the top bench (16 of 16) pass at 7.143 ns. No project proof

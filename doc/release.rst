@@ -2,11 +2,87 @@ Thuban-TDEC releases
 ====================
 
 Thuban-TDEC is the four-engine DVB-RCS2 turbo decoder of a satellite hub
-burst receiver, drawn in IHP SG13G2 for a 128 MHz core clock as an L around
+burst receiver, drawn in IHP SG13G2 for a 140 MHz core clock (release 2.0;
+releases 1.0 to 1.2 ran at 128 MHz) as an L around
 the burst demodulator. It goes to chip integration as one hard block,
 ``tdec_top``, with four placed copies of the hardened engine
 ``tdec_engine``. *Thuban-TDEC integration notes* describe its outline, pins,
 clocks, power, test and spare cells for your chip.
+
+Release 2.0
+-----------
+
+Release 2.0 is a speed grade of release 1.2: the same function, every port,
+register, reset and answer bit for bit (the top's ID reads 0x7DEC0102), with
+the core clock at 140 MHz (7.143 ns). Release 2.0 is commit ``66a6daf``,
+which records the figures of SO27 and SO28 in ``runs/signoff.csv``; the
+commits after it change documents, pictures and run records. It is a new
+implementation of both levels from the RTL, laid out as run L15 from commit
+``fe49963``, whose design, constraints and flow it keeps, and on which
+``make signoff SIGNOFF_ARGS=--record`` ran end to end from an empty build
+folder (runs SO27, SO28 and F6), the release runs were made (SO29 and SO30)
+and ``make handoff`` built the views (manifest PASS, 30 views). The clean
+build repeated L15 byte for byte (ECO DEFs ``546f3a7a774b2322`` and
+``5a80cbe20afa967c``, the first 16 digits of their SHA-256).
+
+============  ============================================  ============================================
+Level         Whole run of ``make signoff``                 Release run (``signoff run --release``)
+============  ============================================  ============================================
+tdec_engine   SIGNOFF PASS (SO27)                           SIGNOFF PASS (SO29)
+tdec_top      SIGNOFF FAIL, on the gate simulation from     SIGNOFF FAIL, on the gate simulation, the
+              one random start (a tool item); open: the     outline goal, and coverage and mutants
+              outline goal, coverage and mutants (SO28)     whose pending rows named nothing failing
+                                                            in that run (SO30)
+============  ============================================  ============================================
+
+The grade's throughput follows from the bench's cycle figures. Four engines
+carry one 1,024-bit burst per burst interval, 1,024 x 140 MHz / 2,875 =
+49.9 Mbit/s at the specification's interval and 1,024 x 140 MHz / 2,484 =
+57.7 Mbit/s at the interval that the top bench measures (release 1.2:
+45.6 and 52.8 Mbit/s). The half-iteration stays at 586 cycles and the decode
+of a 512-couple burst at 10,324.
+
+What changed from release 1.2:
+
+- Clock. ``core_clk`` is 7.143 ns in both functional SDCs and both sign-off
+  configurations, each of which adds the goal ``period_core_clk_ns`` at most
+  7.143 ns. The plan derives the limit from the 512-word SRAMs' reads in the
+  kit's Liberty (*Thuban-TDEC design specification*, section SRAM read
+  limit): at 0.30 ns of clock advance no period below 6.950 ns captures the
+  512x64 read.
+- RTL, engine (``tdec_siso``, ``tdec_acs``). The forward and backward
+  recursions subtract state 0's metric after their state register, outside
+  the add-compare-select loop (``5357c5b``). ``make prove-recursion`` proves
+  the lane property on which the change rests (DR-53).
+- RTL, top (``tdec_top``). A scan pin stage at each end of the 16
+  ``core_clk`` chains through the engines (``5bd948c``). Each of those chains
+  is two bits longer; the function does not change.
+- Layout. Spare clusters with scan flip-flops on the ``core_clk`` chains in
+  both levels, 29 and 58 flip-flops in each engine and 9 and 18 at the top
+  (``66c077b``). Chains end on a flip-flop with a reset (``30b3cd4``). The
+  384 SRAM read capture registers take ``sg13g2_sdfbbp_1``, and SRAM clocks
+  hang up to one stage further up the tree through a buffer of their own
+  (``00e124b``). The top's TopMetal1 pitch is the one nearest 50 um that
+  fits both engine channels (``3895a5d``).
+- Constraints. The engine's port budgets are split from the top's pin budgets
+  and wire, the scan ports included, and the hand-off judges every port in
+  each of its modes (``1f7f6b9``, *Thuban-TDEC integration notes*, section
+  Engine port budgets). Every margin is positive at both corners.
+- Outline. The engine's outline comes again from 2.0's synthesis at 62%, the
+  spares counted: 1,444.8 x 1,636.7 um (release 1.2: 1,440.0 x 1,629.2 um),
+  and the top's 11.236 mm2 (11.149 mm2).
+- Power on the workload at 7.143 ns: 107.05 mW an engine and 455.72 mW for
+  the block (SO27, SO28), against 97.24 mW and 413.98 mW at 7.81 ns.
+
+The timing profile before and after:
+
+====================  ======================================  ==================================
+Level                 Release 1.2 placed at 7.143 ns (T1)     Release 2.0 routed (SO27, SO28)
+====================  ======================================  ==================================
+engine                -0.420 ns, 375 endpoints                +0.069 ns, none failing
+top                   -0.219 ns, 131 endpoints                +0.100 ns, none failing
+flat, both levels     -0.472 ns (L13 routed)                  +0.048 ns (F6)
+====================  ======================================  ==================================
 
 Release 1.2
 -----------
@@ -164,31 +240,28 @@ build, the commit and the command of every file.
        two-level clock report at both corners, and ``manifest.tsv``
    * - RTL
      - ``rtl/common``, ``rtl/engine``, ``rtl/top``, with the file lists in
-       ``designs/``: the frozen design of release 1.0
+       ``designs/``: release 2.0
      - the engine, the top and the wrappers of the SRAMs, clock gates and
        synchronizers
-   * - ECOs
-     - ``eco/release_1_1/``, ``eco/release_1_2/``
-     - each later release's RTL patch and test patch (unified diffs against
-       the release before it) and its layout script
    * - Constraints
      - ``constraints/``
      - each level in each mode, the shared environment and the clock-domain
        crossings
    * - Flow
      - ``Makefile``, ``flow/``, ``scripts/``, ``tools/``
-     - synthesis, floorplan, power grid, placement, clock tree, routing, ECO,
-       patch, respin and hand-off stages, the own checks, and the tool
-       commands with their versions (``tools/README.rst``)
+     - synthesis, floorplan, power grid, placement with scan pin stages,
+       spare cells and chain stitching, clock tree, routing, ECO and hand-off
+       stages, the own checks, and the tool commands with their versions
+       (``tools/README.rst``)
    * - Sign-off configuration
      - ``signoff/``
-     - each level's configuration of each release and the locked limits,
+     - each level's configuration of release 2.0 and the locked limits,
        and ``signoff/pending`` with every open miss
    * - Verification
      - ``tb/``, ``model/``, ``tests/``
-     - the testbenches and the counter proof of the frozen design, the
-       reference model, its test cases, and the bad inputs on which every
-       own check must fail
+     - release 1.2's locked testbenches, the four-state check, the counter
+       proof and the offset lemma, the reference model, its test cases, and
+       the bad inputs on which every own check must fail
    * - Documents
      - ``doc/``, ``runs/``
      - the specification, the interface, the design review, the integration
@@ -196,6 +269,24 @@ build, the commit and the command of every file.
 
 Rebuilding
 ----------
+
+Release 2.0 builds from main. You need the tools that ``README.rst`` names,
+the IHP SG13G2 PDK under ``$PDK_ROOT`` and the machine's ``signoff`` command.
+In a clean checkout of the release commit, with ``build`` linked to an empty
+folder, ``make signoff SIGNOFF_ARGS=--record`` rebuilds both levels at 7
+layout threads, signs them off and runs the own checks, and ``make handoff``
+writes the views. The layout repeats exactly at a fixed thread count.
+
+Releases 1.0 to 1.2 build from release 1.2's last commit, ``4a4a6fa``, and
+not from main, whose ``eco/`` trees and 1.x configurations were folded into
+``rtl/`` and ``tb/`` by commit ``8a99f0f``. In a clean checkout of that commit
+with an empty build folder, ``make pnr-respin`` rebuilt L13, P1 and the respin
+byte for byte (run R1: top respin DEF ``69da46e80412c5b8``, GDS
+``df137ca285aaa866``). Their verdicts are those of runs SO19 to SO26. A
+sign-off run at that commit now fails its lock check, because the locked
+bench is release 1.2's and that commit's ``tb/`` is release 1.0's, to which
+its release trees applied the patches. The rest of this section describes
+that checkout.
 
 You need the tools that ``README.rst`` names, the IHP SG13G2 PDK under
 ``$PDK_ROOT`` and the machine's ``signoff`` command. From a clean checkout of
@@ -268,8 +359,55 @@ an earlier build.
 Known misses
 ------------
 
-The design is not signed off. ``signoff/pending`` lists every miss with its
-figure, in rows with one cause:
+Release 2.0's top is not signed off. ``signoff/pending`` lists every open
+item with its figure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Figure
+     - Cause
+   * - Outline (``floorplan_tdec_top_outline_area``, and the top's goal
+       ``die_area_um2``)
+     - 11.236 mm2 against 7 mm2, box 14,980,178 um2 against 9,333,334 um2
+       (L15, SO28)
+     - the engine's fixed storage and 48 ACS lanes, as at release 1.0 (runs
+       S3 to S5)
+   * - The top's gate simulation (``tdec_top:gatesim``, a tool item)
+     - every run fails from random start 2 at 4 ns on the engine assertion
+       ``header_allowed``; starts 1 and 3, all ones and the synthesized
+       netlist pass (SO28)
+     - the top's simulation runs the engines as RTL from a two-state random
+       start, and where the top's reset synchronizer starts at 0 the engines'
+       clears see no falling edge before the first clock; found by reading,
+       not traced in a waveform. The four-state check on the final netlists
+       stands in.
+   * - Coverage and mutants of the top (``tdec_top:coverage``,
+       ``tdec_top:mutants``)
+     - the locked bench's run ``reset_commit`` fails in those builds
+     - its search for a ring_clk edge at a chosen core_clk phase finds none
+       when the ring period is 5.6 core periods; the bench is locked
+
+These weaknesses of release 2.0 fail no check:
+
+- No spare flip-flop stands on a ``ring_clk`` chain, so a fix that adds ring
+  state takes a flip-flop outside the chains (DR-51).
+- The floorplan check's failure on a top without a stage was seen on
+  hand-edited copies of the top's DEF, which are not kept (DR-49).
+- The sequential equality of the new recursion with release 1.2's rests on
+  the proved lane lemma, the argument of DR-53 and the benches; a sequential
+  proof did not decide.
+- Engine mutants 3 and 27 (all) and 101 (control) survive (SO27).
+- The kit's extra DRC rules and density were not run at either level, and the
+  kit's SRAMs are black boxes in both levels' DRC and LVS.
+
+Known misses of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 was not signed off. Its ``signoff/pending`` listed every miss with
+its figure, in rows with one cause:
 
 .. list-table::
    :header-rows: 1

@@ -642,3 +642,65 @@ capacity. Area is standard-cell area without macros.
      - n/a
      - n/a
      - :doc:`R1-release-1x-rebuild`
+   * - L15
+     - engine / top (release 2.0, 7.143 ns)
+     - routed, timing ECO
+     - +0.048 / +0.089
+     - 0
+     - +0.094 / +0.076
+     - n/a
+     - 0 / 0
+     - 1,051,091 / 340,026
+     - :doc:`L15-stages-spares-budgets`
+   * - SO27
+     - engine (release 2.0)
+     - whole sign-off by ``make signoff``, PASS
+     - +0.069
+     - 0
+     - +0.068
+     - n/a
+     - 0
+     - 1,051,100
+     - :doc:`SO27-release-2.0`
+   * - SO28
+     - top (release 2.0)
+     - whole sign-off by ``make signoff``, FAIL (gatesim, a tool item;
+       open: goals, coverage, mutants)
+     - +0.100
+     - 0
+     - +0.076
+     - n/a
+     - 0
+     - 340,030
+     - :doc:`SO27-release-2.0`
+   * - F6
+     - both (release 2.0)
+     - own checks, flat (func slow / fast)
+     - +0.048 / +1.290
+     - 0
+     - +0.030
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`SO27-release-2.0`
+   * - SO29
+     - engine (release 2.0)
+     - release run, PASS
+     - +0.069
+     - 0
+     - +0.068
+     - n/a
+     - 0
+     - 1,051,100
+     - :doc:`SO27-release-2.0`
+   * - SO30
+     - top (release 2.0)
+     - release run, FAIL (gatesim, goals; coverage and mutants on rows
+       that named nothing failing)
+     - +0.100
+     - 0
+     - +0.076
+     - n/a
+     - 0
+     - 340,030
+     - :doc:`SO27-release-2.0`
