@@ -381,8 +381,8 @@ item with its figure:
        netlist pass (SO28)
      - the top's simulation runs the engines as RTL from a two-state random
        start, and where the top's reset synchronizer starts at 0 the engines'
-       clears see no falling edge before the first clock; found by reading,
-       not traced in a waveform. The four-state check on the final netlists
+       clears see no falling edge before the first clock, as a trace of the
+       same build shows. The four-state check on the final netlists
        stands in.
    * - Coverage and mutants of the top (``tdec_top:coverage``,
        ``tdec_top:mutants``)

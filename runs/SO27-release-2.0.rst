@@ -65,8 +65,14 @@ The top's simulation runs the engines as RTL. Where the top's reset
 synchronizer starts at 0, the engines' asynchronous clears, which it drives,
 see no falling edge, so the engines' synchronizers keep their random start
 until a clock edge, and the engine's assertion is judged before reset has
-acted. The kit's flip-flops clear on the level. This cause was found by
-reading the log and the reset structure, and no waveform was taken. The item
+acted. The kit's flip-flops clear on the level. A trace of the same build
+(the sign-off's own build command with a dump added, seed 2, run
+``workload``) shows it: engine 0's ``core_rst_n`` is 0 from time 0, since the
+top's synchronizer started at 0, the drop of the bench's ``core_rst_n`` at
+1 ns changes nothing at the engines, and engine 0's synchronizer holds its
+random start of 1 with ``header`` and ``loaded`` at 1 until the first
+``core_clk`` edge. The simulation's netlist model takes each cell's clear
+level at power-on, which the engines' RTL does not get. The item
 stands in ``signoff/pending`` as ``tdec_top:gatesim`` with a reason that
 starts with ``tool:``, and the four-state check on the final netlists stands
 in for it (F6). The coverage and mutant items fail on the locked bench's run
