@@ -27,16 +27,7 @@ lassign [dict get $macro_size extrinsic0] extrinsic_width extrinsic_height
 lassign [dict get $macro_size forward0] forward_width forward_height
 
 # Count the cell area with scan flops
-set cell_area 0.0
-set db [ord::get_db]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    if {[dict exists $scan_twins [$master getName]]} {
-        set master [$db findMaster [dict get $scan_twins [$master getName]]]
-    }
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-}
+set cell_area [spare_logic_area]
 
 # Count the spare clusters that placement adds
 # Repair leaves them alone, so the measured growth applies to the logic only.

@@ -72,17 +72,26 @@ proc spare_cluster_area {} {
     expr {$area / double($dbu * $dbu)}
 }
 
-# Logic area in um2, flops counted as their scan twins, without macros, fill or spares
-proc spare_logic_area {} {
-    global scan_twins
-    set db [ord::get_db]
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set area 0.0
-    foreach inst [$block getInsts] {
+# Logic cells of the level, without fill, macros or spares
+proc spare_logic_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master isFiller] || [string match spare_* [$inst getName]]} continue
         if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} continue
+        lappend cells $inst
+    }
+    return $cells
+}
+
+# Logic area in um2, flops counted as their scan twins
+proc spare_logic_area {} {
+    global scan_twins
+    set db [ord::get_db]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst [spare_logic_cells] {
+        set master [$inst getMaster]
         if {[dict exists $scan_twins [$master getName]]} {
             set master [$db findMaster [dict get $scan_twins [$master getName]]]
         }

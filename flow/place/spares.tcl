@@ -67,18 +67,6 @@ proc add_spare_cluster {cluster x y} {
     return $insts
 }
 
-# Logic cells of the level, without fill, macros or spares
-proc spare_logic_cells {} {
-    set cells {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master isFiller] || [string match spare_* [$inst getName]]} continue
-        if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} continue
-        lappend cells $inst
-    }
-    return $cells
-}
-
 # Points for the clusters: beside each control unit, then spread over the logic by its area
 # A unit's point is the centroid of its named cells. Each bin of the grid gets clusters in proportion
 # to the logic area inside it, at the centroid of that area, so no point falls in an empty channel.
