@@ -325,7 +325,10 @@ module tdec_ring_node (
     end
   end
 
+  // Each check needs the reset released on the edge before, so that none judges
+  // the random start that the registers keep until the reset's first clock edge
+
   // Check the handshake
-  single_access: assert property (@(posedge core_clk) disable iff (!core_rst_n) reg_valid |=> !reg_valid);
+  single_access: assert property (@(posedge core_clk) disable iff (!core_rst_n) $past(core_rst_n) && reg_valid |=> !reg_valid);
 
 endmodule

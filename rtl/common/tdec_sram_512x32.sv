@@ -62,7 +62,10 @@ module tdec_sram_512x32 (
     rdata <= dout;
   end
 
+  // Each check needs the reset released on the edge before, so that none judges
+  // the random start that the registers keep until the reset's first clock edge
+
   // One access a cycle on the single port
-  single_access: assert property (@(posedge clk) disable iff (!rst_n) !(rd_en && wr_en));
+  single_access: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> !(rd_en && wr_en));
 
 endmodule

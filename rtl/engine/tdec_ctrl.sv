@@ -255,6 +255,9 @@ module tdec_ctrl (
   assign write_addr = half[0] ? result_address : result_index;
   assign write_data = {upper, w11, w10, w01};
 
+  // Each check needs the reset released on the edge before, so that none judges
+  // the random start that the registers keep until the reset's first clock edge
+
   // Route the extrinsic memories
   for (genvar m = 0; m < 2; m++) begin : g_ext
     logic writeback;
@@ -270,14 +273,14 @@ module tdec_ctrl (
       assign mem_wdata[m] = writeback ? write_data : packed_wdata;
 
       // Keep the packer off the memory the decode is using
-      packer_apart: assert property (@(posedge clk) disable iff (!rst_n) (packed_rd_en || packed_wr_en) |-> !writeback && !apriori);
+      packer_apart: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && (packed_rd_en || packed_wr_en) |-> !writeback && !apriori);
     end else begin : g_decision
       assign mem_rd_en[m] = apriori || decision_rd_en;
       assign mem_wr_en[m] = writeback;
       assign mem_addr[m] = writeback ? write_addr : apriori ? apriori_addr : decision_addr;
       assign mem_wdata[m] = write_data;
 
-      packer_apart: assert property (@(posedge clk) disable iff (!rst_n) decision_rd_en |-> !writeback && !apriori);
+      packer_apart: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && decision_rd_en |-> !writeback && !apriori);
     end
   end
 
@@ -322,10 +325,10 @@ module tdec_ctrl (
   end
 
   // Have the input stage prepared before each later half-iteration is released
-  input_prepared: assert property (@(posedge clk) disable iff (!rst_n) (half_begin && !prepare) |-> input_ahead);
+  input_prepared: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && (half_begin && !prepare) |-> input_ahead);
 
   // Read a-priori only from a memory whose half-iteration has written every word
-  apriori_written: assert property (@(posedge clk) disable iff (!rst_n) apriori_rd_en |-> complete[!half[0]]);
+  apriori_written: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && apriori_rd_en |-> complete[!half[0]]);
 
   // Expect the SISO to finish with or after the last result of the half-iteration
   always_ff @(posedge clk or negedge rst_n) begin
@@ -338,9 +341,9 @@ module tdec_ctrl (
     end
   end
 
-  siso_done_late: assert property (@(posedge clk) disable iff (!rst_n) siso_done |-> last_write || siso_tail);
+  siso_done_late: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && siso_done |-> last_write || siso_tail);
 
   // Take results only in order and only while decoding
-  result_order: assert property (@(posedge clk) disable iff (!rst_n) out_valid |-> decoding && out_index == result_index);
+  result_order: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && out_valid |-> decoding && out_index == result_index);
 
 endmodule

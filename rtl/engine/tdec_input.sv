@@ -588,19 +588,22 @@ module tdec_input (
   // Report a drained stage
   assign idle = !running && (lead == 2'd0) && (reserved == count);
 
+  // Each check needs the reset released on the edge before, so that none judges
+  // the random start that the registers keep until the reset's first clock edge
+
   // Prepare a half-iteration only with the last one drained
-  start_idle: assert property (@(posedge clk) disable iff (!rst_n) start |-> idle);
+  start_idle: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && start |-> idle);
 
   // Reach each window top with its position already divided
-  divide_ready: assert property (@(posedge clk) disable iff (!rst_n) (emit && at_bottom && !final_couple) |-> divide_count == 4'd0);
+  divide_ready: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && (emit && at_bottom && !final_couple) |-> divide_count == 4'd0);
 
   // Find a free place for every couple that waits for its a-priori
-  held_room: assert property (@(posedge clk) disable iff (!rst_n) token |-> !held_valid || move);
+  held_room: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && token |-> !held_valid || move);
 
   // Join every a-priori word with the symbols of its couple
-  join_ready: assert property (@(posedge clk) disable iff (!rst_n) joining |-> ready_valid);
+  join_ready: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && joining |-> ready_valid);
 
   // Never overfill the couple buffer
-  buffer_room: assert property (@(posedge clk) disable iff (!rst_n) push |-> (count < 3'(DEPTH)) || pop);
+  buffer_room: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && push |-> (count < 3'(DEPTH)) || pop);
 
 endmodule

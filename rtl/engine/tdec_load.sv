@@ -112,13 +112,16 @@ module tdec_load (
     .rdata   (sym_rdata)
   );
 
+  // Each check needs the reset released on the edge before, so that none judges
+  // the random start that the registers keep until the reset's first clock edge
+
   // Take a header only with the slot free and no decode running
-  header_allowed: assert property (@(posedge clk) disable iff (!rst_n) header |-> !loaded && !decoding);
+  header_allowed: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && header |-> !loaded && !decoding);
 
   // Never read the symbol memory while a burst is being written
-  no_read_while_loading: assert property (@(posedge clk) disable iff (!rst_n) sym_rd_en |-> !loading);
+  no_read_while_loading: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && sym_rd_en |-> !loading);
 
   // Never run past the last symbol word
-  no_address_wrap: assert property (@(posedge clk) disable iff (!rst_n) sym_wr_en |-> write_addr != 9'd511 || last_q);
+  no_address_wrap: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && sym_wr_en |-> write_addr != 9'd511 || last_q);
 
 endmodule

@@ -253,10 +253,13 @@ module tdec_out (
     end
   end
 
+  // Each check needs the reset released on the edge before, so that none judges
+  // the random start that the registers keep until the reset's first clock edge
+
   // Start only an idle packer
-  start_idle: assert property (@(posedge clk) disable iff (!rst_n) start |-> idle);
+  start_idle: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && start |-> idle);
 
   // Never let a granted word find the buffer empty
-  no_underrun: assert property (@(posedge clk) disable iff (!rst_n) (advance && !res_last) |-> count != 3'd0);
+  no_underrun: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && (advance && !res_last) |-> count != 3'd0);
 
 endmodule

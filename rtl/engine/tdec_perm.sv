@@ -200,7 +200,10 @@ module tdec_perm (
   assign result_index = head_index[1];
   assign result_address = head_address[1];
 
+  // Each check needs the reset released on the edge before, so that none judges
+  // the random start that the registers keep until the reset's first clock edge
+
   // Advance only a primed stream
-  stream_primed: assert property (@(posedge clk) disable iff (!rst_n) (input_advance || result_advance) |-> ready);
+  stream_primed: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && (input_advance || result_advance) |-> ready);
 
 endmodule

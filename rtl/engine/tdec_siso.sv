@@ -224,8 +224,11 @@ module tdec_siso #(
   assign busy = busy_q;
   assign done = llr_last;
 
+  // Each check needs the reset released on the edge before, so that none judges
+  // the random start that the registers keep until the reset's first clock edge
+
   // Check the start rule
-  start_while_idle: assert property (@(posedge clk) disable iff (!rst_n) start |-> !busy_q);
+  start_while_idle: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && start |-> !busy_q);
 
   // Unit flags
   always_ff @(posedge clk or negedge rst_n) begin

@@ -166,7 +166,10 @@ module tdec_dispatch (
     end
   end
 
+  // Each check needs the reset released on the edge before, so that none judges
+  // the random start that the registers keep until the reset's first clock edge
+
   // Check that no engine gets a second burst before dropping its ready
-  one_burst: assert property (@(posedge clk) disable iff (!rst_n) store_take |-> !sent[pick]);
+  one_burst: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && store_take |-> !sent[pick]);
 
 endmodule

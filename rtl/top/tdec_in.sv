@@ -362,8 +362,11 @@ module tdec_in (
     .rdata   (store_rdata1)
   );
 
+  // Each check needs the reset released on the edge before, so that none judges
+  // the random start that the registers keep until the reset's first clock edge
+
   // Check the port rules
-  start_while_open: assert property (@(posedge clk) disable iff (!rst_n) start |-> !open);
-  read_while_filling: assert property (@(posedge clk) disable iff (!rst_n) !(store_rd_en[0] && state[0] == HALF_FILLING));
+  start_while_open: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && start |-> !open);
+  read_while_filling: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> !(store_rd_en[0] && state[0] == HALF_FILLING));
 
 endmodule

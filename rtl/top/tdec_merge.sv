@@ -352,9 +352,12 @@ module tdec_merge (
     end
   end
 
+  // Each check needs the reset released on the edge before, so that none judges
+  // the random start that the registers keep until the reset's first clock edge
+
   // Check the buffer never overflows
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) push |-> (fifo_count != 4'(DEPTH) || fifo_pop));
-  status_last: assert property (@(posedge clk) disable iff (!rst_n) (word & in_status) == (word & in_last));
-  one_grant: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(res_ready));
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) && push |-> (fifo_count != 4'(DEPTH) || fifo_pop));
+  status_last: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> (word & in_status) == (word & in_last));
+  one_grant: assert property (@(posedge clk) disable iff (!rst_n) $past(rst_n) |-> $onehot0(res_ready));
 
 endmodule
