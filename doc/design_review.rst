@@ -634,11 +634,16 @@ sign-off command gives them.
        integration notes give the new lengths, each engine chain plus 2.
      - The floorplan check passes on the top's placed and routed sets of
        L15 ("chains through the engines staged: pass (core_clk 16 ring_clk
-       4, 32 pin stages)"). It was seen to fail on two hand-edited copies
-       of the top's DEF, one with a tail stage taken off chain 3 and one
-       with a stage moved 100 um away and another with its ``D`` off its
-       ``SCD``. Those copies are not kept (8 MB each), so no bad case of
-       the top stands in ``tests/cases/floorplan_bad``, which is open. The
+       4, 32 pin stages)"). ``make pnr-check-test`` writes three bad
+       copies of the routed top's DEF when it runs
+       (``tests/cases/floorplan_bad``): the tail stage of chain 3 removed
+       with its ``D`` and ``Q`` nets joined, the head stage of chain 0
+       moved 100 um away from its pin, and the head stage of chain 15
+       with its ``D`` off its ``SCD``. On the routed top of L15 (build
+       b30) the unchanged DEF passes and each copy fails on that item
+       alone, with "chain 3 on core_clk has 0 tail stages, not 1", "stands
+       115.1 um from scan_in[0], not 9 to 25 um" and "has its scan input
+       apart from D". A build without a routed top fails the target. The
        flush's bad cases for a missing, crossed or unreported stage are in
        ``tests/cases/scan_shift_bad``.
    * - DR-50
@@ -938,6 +943,15 @@ lengths from ``tdec_top/reports/scan_chains.txt``. That report counts the
 stages when they are present and leaves them out when they are not, so a
 chain built without its stage still passes the flush. Only the top's
 functional timing at ``scan_out`` (SG-3) would then show the miss.
+The floorplan check is thus the one that must catch a missing stage.
+Its bad cases of the top are made from the build's own routed top when
+the test runs, since a kept copy of that DEF would take 29 MB. Each copy
+changes one stage, found by following its chain from ``scan_in``, and the
+test requires the check to fail on the stage rule and nothing else. The
+copy with the split input takes ``D`` off the shared net and leaves
+``SCD`` on the chain. A stage without ``SCD`` ends the trace, so a copy
+made that way on build b30 failed three items instead ("chain 15 forks
+or breaks after scan_in").
 
 **DR-50.** Release 1.1's cluster has two ``sg13g2_dfrbpq_1`` per cluster,
 with every input, ``CLK`` and ``RESET_B`` included, on a ``tielo`` net. On

@@ -162,8 +162,11 @@ pnr-placed: pnr-tdec_engine-place pnr-tdec_top-place
 pnr-pictures: $(foreach level,$(PNR_LEVELS),pnr-picture-$(level))
 pnr-check: $(foreach level,$(PNR_LEVELS),pnr-check-$(level) pnr-check-$(level)-eco)
 
-# The check must fail on a known-bad floorplan, on exactly the listed items
+# The check must fail on a known-bad floorplan, on exactly the listed items, and on bad copies of the routed
+# top that are made from the build's final set when the test runs. A build without a routed top fails
+# this target, since the top cases cannot run there.
 PNR_BAD_CASE := tests/cases/floorplan_bad
+PNR_BAD_TOP_DEF ?= $(BUILD)/tdec_top/eco/tdec_top.def
 pnr-check-test:
 	@mkdir -p $(BUILD)/tests
 	@echo "floorplan check: known-bad engine floorplan, expecting failures"
@@ -174,6 +177,9 @@ pnr-check-test:
 	@if diff $(PNR_BAD_CASE)/expected_failures.txt $(BUILD)/tests/floorplan_bad.failures; then \
 	    echo "floorplan check: 1 passed, 0 failed"; \
 	else echo "floorplan check: 0 passed, 1 failed"; exit 1; fi
+	@echo "floorplan check: bad copies of the routed top, expecting failures"
+	@BUILD=$(BUILD) DEF=$(PNR_BAD_TOP_DEF) ENGINE_ABSTRACT=$(ENGINE_ABSTRACT) WORK=$(BUILD)/tests/floorplan_top \
+	    PNR_RUN="$(PNR_RUN)" bash $(PNR_BAD_CASE)/top_cases.sh
 
 # The route check must fail on each bad report set, and pass a listed miss
 pnr-route-check-test:

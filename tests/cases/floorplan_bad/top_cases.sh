@@ -1,0 +1,77 @@
+#!/usr/bin/env bash
+# Floorplan check on bad copies of the routed top
+set -u
+cd "$(dirname "$0")/../../.."
+here=tests/cases/floorplan_bad
+build=${BUILD:-build}
+def=${DEF:-$build/tdec_top/eco/tdec_top.def}
+abstract=${ENGINE_ABSTRACT:-$build/tdec_engine/abstract}
+work=${WORK:-$build/tests/floorplan_top}
+staged="chains through the engines staged"
+passed=0
+failed=0
+
+# Stop with a failure when the tool, the routed top or the engine abstract is missing
+# The copies come from the build's own top, so a build without one cannot test the check.
+if [ -z "${PNR_RUN:-}" ]; then
+    echo "floorplan top tests: FAIL, PNR_RUN names no layout tool"
+    exit 1
+fi
+for file in "$def" "$abstract/tdec_engine.lef"; do
+    if [ ! -f "$file" ]; then
+        echo "floorplan top tests: FAIL, no $file, so no case can run (make pnr-eco builds it)"
+        exit 1
+    fi
+done
+mkdir -p "$work"
+rm -f "$work"/*.def "$work/expected.tsv"
+
+# Write the bad copies
+echo "floorplan top tests: bad copies of $def"
+if ! DEF=$def ENGINE_ABSTRACT=$abstract WORK=$work $PNR_RUN $here/make_top_cases.tcl \
+    < /dev/null > "$work/make_cases.log" 2>&1; then
+    tail -n 20 "$work/make_cases.log"
+    echo "floorplan top tests: FAIL, the bad copies could not be written"
+    exit 1
+fi
+grep "^cases:" "$work/make_cases.log"
+
+# Check one layout as the final set is checked, then compare its exit, failing items and message
+expect() {
+    local name=$1 layout=$2 status=$3 items=$4 message=$5
+    LEVEL=tdec_top DEF=$layout ENGINE_ABSTRACT=$abstract $PNR_RUN scripts/check_floorplan.tcl \
+        < /dev/null > "$work/$name.log" 2>&1
+    local got=$?
+    local failing
+    failing=$(sed -n 's/^check: \(.*\): FAIL .*/\1/p' "$work/$name.log" | paste -sd ',' -)
+    if { [ "$status" = pass ] && [ $got -eq 0 ]; } || { [ "$status" = fail ] && [ $got -eq 1 ]; }; then
+        if [ "$failing" = "$items" ] && grep -q -F -- "$message" "$work/$name.log"; then
+            echo "floorplan top test $name: ok ($(grep -m1 -F -- "$message" "$work/$name.log"))"
+            passed=$((passed + 1))
+            return
+        fi
+    fi
+    echo "floorplan top test $name: WRONG, exit $got, failing '$failing', expected $status with '$message'"
+    failed=$((failed + 1))
+}
+
+# Check that the routed top itself passes
+expect good "$def" pass "" "$staged: pass (core_clk 16 ring_clk 4, 32 pin stages)"
+
+# Check each bad copy
+count=0
+while IFS=$'\t' read -r name message; do
+    expect "$name" "$work/$name.def" fail "$staged" "$staged: FAIL ($message)"
+    count=$((count + 1))
+done < "$work/expected.tsv"
+if [ $count -ne 3 ]; then
+    echo "floorplan top tests: $count bad copies written, not 3"
+    failed=$((failed + 1))
+fi
+
+# Drop the copies once they have served, and keep them for a failure
+if [ $failed -eq 0 ]; then
+    rm -f "$work"/*.def
+fi
+echo "floorplan top tests: $passed passed, $failed failed"
+test $failed -eq 0
