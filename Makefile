@@ -246,6 +246,34 @@ checks:
 	$(MAKE) --no-print-directory BUILD=$(BUILD) xcheck-netlists || status=1; \
 	exit $$status
 
+# Setup endpoints of a laid-out set near the worst, by unit and cause, at the slow corner in func
+# PROFILE_BUILD is the build folder that holds the set, which is only read, so it may be another
+# checkout's. PROFILE_ENDPOINTS keeps only that many of the worst, and 0 keeps all within PROFILE_SLACK.
+# PROFILE_SET=place times the placed level on placement estimates with ideal clocks, and every other set
+# on its own slow extraction, which the finish stage writes into final/.
+PROFILE_BUILD ?= $(BUILD)
+PROFILE_SET ?= $(FINAL_SET)
+PROFILE_SLACK ?= 0.5
+PROFILE_ENDPOINTS ?= 0
+PROFILE_LEVELS ?= $(LEVELS)
+PROFILE_OUT = $(BUILD)/profile
+profile_folder = $(if $(filter finish,$(PROFILE_SET)),final,$(PROFILE_SET))
+
+.PHONY: profile
+profile:
+	@mkdir -p $(PROFILE_OUT)
+	@for level in $(PROFILE_LEVELS); do \
+		echo "profile: $$level, $(PROFILE_SET) set of $(PROFILE_BUILD)"; \
+		LEVEL=$$level LEVEL_DIR=$(PROFILE_OUT)/$$level CORNERS=slow SDC_FUNC=constraints/$${level}_func.sdc \
+			DB=$(PROFILE_BUILD)/$$level/$(PROFILE_SET).odb \
+			$(if $(filter place,$(PROFILE_SET)),,SPEF=$(PROFILE_BUILD)/$$level/$(profile_folder)/$${level}_slow.spef) \
+			ENGINE_ABSTRACT=$(PROFILE_BUILD)/tdec_engine/abstract PNR_HOOKS=$(PNR_HOOKS) SLACK_MAX=$(PROFILE_SLACK) \
+			ENDPOINTS=$(PROFILE_ENDPOINTS) REPORT=$(PROFILE_OUT)/$$level/profile_$(PROFILE_SET) \
+			$(PNR_RUN) scripts/timing_profile.tcl > $(PROFILE_OUT)/$$level.$(PROFILE_SET).log 2>&1 \
+			|| { tail -n 20 $(PROFILE_OUT)/$$level.$(PROFILE_SET).log; exit 1; }; \
+		grep "^profile" $(PROFILE_OUT)/$$level.$(PROFILE_SET).log; \
+	done
+
 # Pictures for the documents, drawn from the final sets that a build already holds
 # The README shows the top; both pictures are committed, since nothing else shows the layout.
 PICTURE_PIXELS ?= 900

@@ -698,8 +698,11 @@ sign-off command gives them.
        before and after the change.
      - The engine's sign-off on L15 (SO27) meets setup at every endpoint
        at the slow corner, worst +0.069 ns on the symbol memory's read, so
-       none of these paths fails. No profile of endpoints by unit was made
-       on the 2.0 routed set, which stays open.
+       none of these paths fails. The profile of L15's routed engine
+       (``make profile``, run T2) names them: ``u_llr.group_q`` +0.104 ns
+       from ``state[0]``, the four ``wdata_q`` +0.471 ns and ``bypass``
+       +0.967 ns at worst. Only the LLR stage is among the 300 worst
+       endpoints. Placed, it was the engine's worst path (-0.304 ns, T2).
    * - DR-53
      - Equality of 5357c5b with release 1.2. The engine bench (13 of 13)
        and the top bench (16 of 16) pass at 7.143 ns. No project proof
@@ -975,8 +978,19 @@ fix on a chain.
 ``held`` straight from flip-flops. Now ``metrics[s] = state[s] - state[0]``
 lies in front of the ``bbar`` sums, in front of ``clamp8`` and the 176-bit
 ``alpha_flat`` word, and in front of the bypass register. The function is
-unchanged (DR-53). The timing of those endpoints is what changes, and no 2.0
-layout has been timed yet.
+unchanged (DR-53). The timing of those endpoints is what changes. Run T2
+times L15's routed engine on its own extraction at the slow corner, where
+the engine meets setup by +0.048 ns. The LLR unit's first stage is the
+closest of these paths, +0.104 ns from bit 1 of the backward ``state[0]``
+through 37 cells to ``group_q[74]``, and 147 of its 192 endpoints take their
+worst path from ``state[0]``. That endpoint's own worst path (+0.093 ns)
+comes from the ``abar`` select, not from ``bbar``. The write data reaches
+``wdata_q`` with +0.471 to +0.883 ns and the bypass register with +0.967
+ns, outside the 300 worst endpoints (+0.284 ns). In both loops the
+worst path starts at another state, so the load that the subtractors add
+to ``state[0]`` does not set the loop. On L15's placed engine, with ideal
+clocks, the LLR stage was the worst path at -0.304 ns (release 1.2 placed:
+LLR unit -0.248 ns, T1), and the later stages met it. No RTL change follows.
 
 **DR-53.** Both lanes and register take the same 16 metrics ``state``. Each
 candidate is ``state[LINK] + g`` modulo 2^11, and ``behind(p, q)`` depends

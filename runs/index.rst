@@ -704,3 +704,23 @@ capacity. Area is standard-cell area without macros.
      - 0
      - 340,030
      - :doc:`SO27-release-2.0`
+   * - T2
+     - engine / top (release 2.0, L15 routed, build b30)
+     - routed, profile under +0.5 ns
+     - +0.048 / +0.089
+     - 0 / 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`T2-profile-routed-2.0`
+   * - T2
+     - engine / top (release 2.0, L15 placed, build b30)
+     - placed, profile
+     - -0.304 / -0.072
+     - -25.208 / -8.689
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`T2-profile-routed-2.0`
