@@ -161,17 +161,24 @@ prove-counters:
 	@bash scripts/prove_counters.sh rtl/top/tdec_regs.sv $(PROVE_COUNTERS_OUT) tests/formal/tdec_regs_props.sv 2>&1 \
 		| tee $(PROVE_COUNTERS_OUT)/prove_counters.log; exit $${PIPESTATUS[0]}
 
-# Offset lemma of the recursion lanes
+# Offset lemma of the recursion lanes, and the recursions against release 1.2
 # The state register keeps the lanes' metrics with a common offset, and metrics subtracts state 0 after
 # it. That equals the normalized recursion because a common offset on a lane's four metrics changes
-# none of its decisions and passes exactly into its winner, which is proved here on the lane.
+# none of its decisions and passes exactly into its winner, which is proved here on the lane. The
+# miter then proves each recursion instance equal to release 1.2's at its outputs for every input
+# sequence, with 16 lanes.
 PROVE_RECURSION_OUT = $(BUILD)/prove_recursion
 
-.PHONY: prove-recursion
+.PHONY: prove-recursion recursion-reference
 prove-recursion:
 	@mkdir -p $(PROVE_RECURSION_OUT)
-	@bash scripts/prove_acs_offset.sh rtl/engine/tdec_acs.sv $(PROVE_RECURSION_OUT) 2>&1 \
+	@{ bash scripts/prove_acs_offset.sh rtl/engine/tdec_acs.sv $(PROVE_RECURSION_OUT) && \
+		bash scripts/prove_recursion.sh rtl/engine/tdec_recursion.sv rtl/engine/tdec_acs.sv $(PROVE_RECURSION_OUT); } 2>&1 \
 		| tee $(PROVE_RECURSION_OUT)/prove_recursion.log; exit $${PIPESTATUS[0]}
+
+# Write release 1.2's recursion and lane into tests/formal/ from the repository's history
+recursion-reference:
+	@bash scripts/recursion_reference.sh
 
 # Constraints and taps on the placed design, or on the netlist before placement
 early_input = $(or $(wildcard $(PLACED_DEF_$(1))),$(BUILD)/$(1)/synth/$(1).v)

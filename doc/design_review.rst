@@ -714,11 +714,15 @@ sign-off command gives them.
        covers them.
      - minor
      - The argument below, with the lane lemma proved. No RTL change.
-     - A proof made for this review and not kept in the repository. It
-       shows lane offset invariance of ``tdec_acs`` (pass, and fail on an
-       unsigned compare) and a miter of the prologue instance (pass). The
-       normalized instances were undecided. The engine and top bench runs
-       listed below.
+     - ``make prove-recursion`` in CI (run V4). The forward, backward and
+       prologue instances with 16 lanes equal release 1.2's at their
+       outputs for every input sequence from the first clear or load on,
+       by k-induction of depth 1 with Yices (20 s, 19 s and 1 s), on lane
+       facts proved with Yices and Z3. ``tests/cases/recursion_miter_bad``
+       fails it on a reference with one state's subtraction off by one, a
+       crossed lane input, a signed compare and free lanes (7 of 7 cases
+       as expected). 4 and 8 lanes are not proved. The engine and top
+       bench runs listed below.
    * - DR-54
      - The four-state check ``tb/tdec_xcheck_tb.sv`` is run by no make
        target, CI step or sign-off configuration. It runs on the RTL
@@ -1006,11 +1010,39 @@ those of release 1.2. A wrap that they can reach is the one they reached
 before, and the model's modulo-maximum check covers it on the cases. With
 16 lanes ``state`` is the only register of the unit. ``make prove-recursion`` proves ``best(metric + c) = best(metric) + c``
 on one ``tdec_acs`` lane for every input, and ``tests/cases/acs_offset_bad``
-shows it failing on a lane with a plain signed compare. A miter of the
-prologue instance (``NORMALIZE`` 0) against release 1.2's passed in the
-review's own run, which is not in the repository. The two normalized miters (``FORWARD`` 1 and 0) had an induction
-step still undecided when the 900 s limit stopped them, and they count as
-not proved.
+shows it failing on a lane with a plain signed compare. The review's own
+miters of the two normalized instances were undecided after 900 s.
+
+The step over time is proved by ``make prove-recursion`` as well (run V4). A
+miter (``tests/formal/tdec_recursion_miter.sv``) holds each instance with 16
+lanes beside release 1.2's, which ``scripts/recursion_reference.sh`` copies
+from ``f670d9b``, the parent of 5357c5b, into ``tests/formal/`` with the
+modules renamed. From the first clear or load on, it asserts that
+``metrics`` are equal and that ``acs_metrics`` exceed release 1.2's by
+``state[0]`` (by 0 in the prologue). With 16 lanes the first assertion is
+the invariant of the argument, ``state[s] - state[0]`` equal to ``held[s]``,
+and ``state`` is the only register, so no other state needs to be matched.
+The clock gates are latches in the miter, and sby runs it with multiclock.
+With the lanes in place the solver must find the lane lemma on 32 lanes at
+once, and Yices had not decided in 600 s. The script therefore proves two
+lane facts first, with Yices and Z3, on lanes of both releases
+(``tests/formal/tdec_acs_link.sv``): metrics raised by one offset over
+release 1.2's give release 1.2's winner plus that offset, and two such lanes
+keep release 1.2's spread. The miter then cuts the lanes' outputs in both
+recursions and assumes these facts in their place. K-induction of depth 1
+closes with Yices in 20 s for the forward recursion, 19 s for the backward
+one and 1 s for the prologue, and a cover reaches a lane step after a start
+in each, so the assumptions leave the recursion free to step. The whole
+target took 67 s, and 82 s in a second run. Z3 and abc pdr did not decide
+the forward miter within 250 s, so it runs with Yices alone.
+``tests/cases/recursion_miter_bad`` shows
+the proof failing on release 1.2's recursion with state 5's subtraction off
+by one, on the new recursion with one lane input crossed, on a lane with a
+plain signed compare and on the miter with its lane assumptions removed, and
+failing on a missing file and a time-out. With 4 or 8 lanes the registers
+of earlier phases also hold lane results, and the identity needs ``state``
+to hold between the phases of a step, which the SISO's control and not the
+unit ensures. No build uses those widths, and they are not proved.
 
 **DR-54.** No file of the repository besides the bench names
 ``tdec_xcheck_tb``. It was built for this review with the simulator, the

@@ -724,3 +724,13 @@ capacity. Area is standard-cell area without macros.
      - n/a
      - n/a
      - :doc:`T2-profile-routed-2.0`
+   * - V4
+     - engine (release 2.0)
+     - recursion proof against release 1.2 and its bad inputs, PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`V4-recursion-proof`
