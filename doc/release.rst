@@ -14,25 +14,28 @@ Release 2.0
 
 Release 2.0 is a speed grade of release 1.2: the same function, every port,
 register, reset and answer bit for bit (the top's ID reads 0x7DEC0102), with
-the core clock at 140 MHz (7.143 ns). Release 2.0 is commit ``66a6daf``,
-which records the figures of SO27 and SO28 in ``runs/signoff.csv``; the
-commits after it change documents, pictures and run records. It is a new
-implementation of both levels from the RTL, laid out as run L15 from commit
-``fe49963``, whose design, constraints and flow it keeps, and on which
-``make signoff SIGNOFF_ARGS=--record`` ran end to end from an empty build
-folder (runs SO27, SO28 and F6), the release runs were made (SO29 and SO30)
-and ``make handoff`` built the views (manifest PASS, 30 views). The clean
-build repeated L15 byte for byte (ECO DEFs ``546f3a7a774b2322`` and
-``5a80cbe20afa967c``, the first 16 digits of their SHA-256).
+the core clock at 140 MHz (7.143 ns). Release 2.0 is the design,
+constraints and flow of commit ``173b19f``; the commits after it change
+documents, run records, the pending list's wording and own checks. It is a
+new implementation of both levels from the RTL, laid out as run L15.
+``make signoff SIGNOFF_ARGS=--record`` ran end to end on a clean checkout of
+``173b19f`` from an empty build folder (runs SO31, SO32 and F7), the release
+runs were made on the same build (SO33 and SO34) and ``make handoff`` built
+the views (manifest PASS, 30 views). The clean build repeated L15 byte for
+byte (ECO DEFs ``546f3a7a774b2322`` and ``5a80cbe20afa967c``, the first 16
+digits of their SHA-256), so its figures and ``runs/signoff.csv`` equal those
+of the first sign-off of release 2.0 on ``fe49963`` (SO27 to SO30, F6). Since
+then the RTL's assertions judge no clock edge before one with the reset
+released (``8c97ee4``), which synthesis does not read, and the top's gate
+simulation passes from every start.
 
 ============  ============================================  ============================================
 Level         Whole run of ``make signoff``                 Release run (``signoff run --release``)
 ============  ============================================  ============================================
-tdec_engine   SIGNOFF PASS (SO27)                           SIGNOFF PASS (SO29)
-tdec_top      SIGNOFF FAIL, on the gate simulation from     SIGNOFF FAIL, on the gate simulation, the
-              one random start (a tool item); open: the     outline goal, and coverage and mutants
-              outline goal, coverage and mutants (SO28)     whose pending rows named nothing failing
-                                                            in that run (SO30)
+tdec_engine   SIGNOFF PASS (SO31; SO27 before)              SIGNOFF PASS (SO33; SO29 before)
+tdec_top      SIGNOFF OPEN; open: the outline goal,         SIGNOFF FAIL, on the outline goal, and
+              coverage and mutants (SO32; SO28 failed the   coverage and mutants whose pending rows
+              gate simulation from one random start)        named nothing failing in that run (SO34)
 ============  ============================================  ============================================
 
 The grade's throughput follows from the bench's cycle figures. Four engines
@@ -83,6 +86,11 @@ engine                -0.420 ns, 375 endpoints                +0.069 ns, none fa
 top                   -0.219 ns, 131 endpoints                +0.100 ns, none failing
 flat, both levels     -0.472 ns (L13 routed)                  +0.048 ns (F6)
 ====================  ======================================  ==================================
+
+Run T2 groups the routed engine's endpoints under +0.5 ns by unit: 539, led
+by the symbol SRAM's read (+0.048 ns on the layout's own extraction) and the
+LLR unit (+0.093 ns), and none put down to wire. T1's worst unit at
+placement, the forward branch metric unit at -0.420 ns, stands at +0.179 ns.
 
 Release 1.2
 -----------
@@ -375,30 +383,22 @@ item with its figure:
        (L15, SO28)
      - the engine's fixed storage and 48 ACS lanes, as at release 1.0 (runs
        S3 to S5)
-   * - The top's gate simulation (``tdec_top:gatesim``, a tool item)
-     - every run fails from random start 2 at 4 ns on the engine assertion
-       ``header_allowed``; starts 1 and 3, all ones and the synthesized
-       netlist pass (SO28)
-     - the top's simulation runs the engines as RTL from a two-state random
-       start, and where the top's reset synchronizer starts at 0 the engines'
-       clears see no falling edge before the first clock, as a trace of the
-       same build shows. The four-state check on the final netlists
-       stands in.
    * - Coverage and mutants of the top (``tdec_top:coverage``,
        ``tdec_top:mutants``)
      - the locked bench's run ``reset_commit`` fails in those builds
-     - its search for a ring_clk edge at a chosen core_clk phase finds none
-       when the ring period is 5.6 core periods; the bench is locked
+     - its search of 40 ring_clk edges for one at a chosen core_clk phase
+       finds none: near 7.143 ns 28 core periods almost equal five ring
+       periods, so the phases drift by 0.16 ns per us and a gap takes 2.7 us
+       to cross. The same bench build fails at 7.142 to 7.144 ns and passes
+       at 7.145 ns and above; the bench is locked
 
 These weaknesses of release 2.0 fail no check:
 
 - No spare flip-flop stands on a ``ring_clk`` chain, so a fix that adds ring
   state takes a flip-flop outside the chains (DR-51).
-- The floorplan check's failure on a top without a stage was seen on
-  hand-edited copies of the top's DEF, which are not kept (DR-49).
-- The sequential equality of the new recursion with release 1.2's rests on
-  the proved lane lemma, the argument of DR-53 and the benches; a sequential
-  proof did not decide.
+- The sequential equality of the new recursion with release 1.2's is proved
+  for the 16 lanes that every build uses (``make prove-recursion``, run V4,
+  DR-53); 4 and 8 lanes are not proved.
 - Engine mutants 3 and 27 (all) and 101 (control) survive (SO27).
 - The kit's extra DRC rules and density were not run at either level, and the
   kit's SRAMs are black boxes in both levels' DRC and LVS.

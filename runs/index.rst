@@ -724,6 +724,36 @@ capacity. Area is standard-cell area without macros.
      - n/a
      - n/a
      - :doc:`T2-profile-routed-2.0`
+   * - SO31
+     - engine (release 2.0, ``173b19f``)
+     - whole sign-off by ``make signoff``, PASS
+     - +0.069
+     - 0
+     - +0.068
+     - n/a
+     - 0
+     - 1,051,091
+     - :doc:`SO31-release-2.0-resigned`
+   * - SO32
+     - top (release 2.0, ``173b19f``)
+     - whole sign-off by ``make signoff``, OPEN (goals, coverage, mutants)
+     - +0.100
+     - 0
+     - +0.076
+     - n/a
+     - 0
+     - 340,026
+     - :doc:`SO31-release-2.0-resigned`
+   * - F7
+     - both (release 2.0, ``173b19f``)
+     - own checks, flat (func slow / fast)
+     - +0.048 / +1.290
+     - 0
+     - +0.030
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`SO31-release-2.0-resigned`
    * - V4
      - engine (release 2.0)
      - recursion proof against release 1.2 and its bad inputs, PASS
@@ -734,3 +764,24 @@ capacity. Area is standard-cell area without macros.
      - n/a
      - n/a
      - :doc:`V4-recursion-proof`
+   * - SO33
+     - engine (release 2.0, ``173b19f``)
+     - release run, PASS
+     - +0.069
+     - 0
+     - +0.068
+     - n/a
+     - 0
+     - 1,051,091
+     - :doc:`SO31-release-2.0-resigned`
+   * - SO34
+     - top (release 2.0, ``173b19f``)
+     - release run, FAIL (goals; coverage and mutants on rows that named
+       nothing failing)
+     - +0.100
+     - 0
+     - +0.076
+     - n/a
+     - 0
+     - 340,026
+     - :doc:`SO31-release-2.0-resigned`
