@@ -1,11 +1,6 @@
 # Flat timing session of the assembled design
 
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
+source [file join [file dirname [info script]] setting.tcl]
 
 # Tell whether a driver reaches another pin or a port
 proc drives_a_net {nets} {

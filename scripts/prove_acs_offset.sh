@@ -16,15 +16,8 @@ fail() {
 [ -n "$acs" ] || fail "usage: scripts/prove_acs_offset.sh TDEC_ACS_SV [WORK_DIR]"
 [ -f "$acs" ] || fail "cannot read $acs"
 [ -f "$wrapper" ] || fail "cannot read $wrapper"
-for tool in sby yosys yosys-smtbmc; do
-    command -v $tool > /dev/null || fail "no $tool on PATH"
-done
-
-# Abc inside Yosys hangs on a long TMPDIR or a dumb terminal.
-export TMPDIR=/tmp
-case "${TERM:-dumb}" in
-    dumb) export TERM=xterm ;;
-esac
+source "$(dirname "$0")/formal_env.sh"
+require_tools sby yosys yosys-smtbmc
 
 mkdir -p "$work"
 work_path=$(realpath "$work")

@@ -16,13 +16,8 @@ fail() {
 [ -n "$regs" ] || fail "usage: scripts/prove_counters.sh TDEC_REGS_SV [WORK_DIR [PROPS_SV]]"
 [ -f "$regs" ] || fail "cannot read $regs"
 [ -f "$props" ] || fail "cannot read $props"
-command -v yosys > /dev/null || fail "no yosys on PATH"
-
-# Abc inside Yosys hangs on a long TMPDIR or a dumb terminal.
-export TMPDIR=/tmp
-case "${TERM:-dumb}" in
-    dumb) export TERM=xterm ;;
-esac
+source "$(dirname "$0")/formal_env.sh"
+require_tools yosys
 
 mkdir -p "$work"
 rm -f "$work"/{prepare,all,each}.ys "$work"/{all,each}.log "$work"/properties.txt

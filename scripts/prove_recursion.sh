@@ -26,15 +26,8 @@ fail() {
 for file in "$recursion" "$acs" "$reference" "$reference_acs" "$miter" "$link" "$gate" "$clock_gate"; do
     [ -f "$file" ] || fail "cannot read $file"
 done
-for tool in sby yosys yosys-smtbmc; do
-    command -v $tool > /dev/null || fail "no $tool on PATH"
-done
-
-# Abc inside Yosys hangs on a long TMPDIR or a dumb terminal.
-export TMPDIR=/tmp
-case "${TERM:-dumb}" in
-    dumb) export TERM=xterm ;;
-esac
+source "$(dirname "$0")/formal_env.sh"
+require_tools sby yosys yosys-smtbmc
 
 mkdir -p "$work"
 work_path=$(realpath "$work")

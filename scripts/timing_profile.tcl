@@ -2,12 +2,7 @@
 
 source [file join [file dirname [info script]] .. flow common setup.tcl]
 
-proc setting {name default} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    return $default
-}
+source [file join [file dirname [info script]] setting.tcl]
 
 set stage [setting STAGE place]
 set database [setting DB $level_dir/$stage.odb]
