@@ -116,18 +116,46 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 BENCH_LIMIT_RUNS = counter_limit counter_clear
 BENCH_LIMIT_PERIOD = 7.143
 BENCH_LIMIT_OUT = $(BUILD)/bench_limit
+# Listed misses at the grade's period
+# counter_clear fails at 7.142 to 7.144 ns because the locked testbench's align_to_core finds no
+# ring_clk edge in its window there (run V5). It must keep failing for that cause alone, and it
+# runs again at 7.14 ns, where the testbench finds its phase and the run must pass.
+BENCH_LIMIT_MISSES = counter_clear
+BENCH_LIMIT_MISS_CAUSE = no ring_clk edge found at the chosen core_clk phase
+BENCH_LIMIT_LOCK_PERIOD = 7.14
+bench_limit_run = $(BENCH_LIMIT) $(KIT_MODELS) $(RTL_tdec_top) tb/tdec_top_preset.sv tb/tdec_top_tb.sv \
+	+test=$(1) +period_ns=$(2) > $(BENCH_LIMIT_OUT)/$(1)_$(2).log 2>&1; tail -n 3 $(BENCH_LIMIT_OUT)/$(1)_$(2).log
 bench-limit:
 	@mkdir -p $(BENCH_LIMIT_OUT)
 	@status=0; \
 	for run in $(BENCH_LIMIT_RUNS); do \
-		log=$(BENCH_LIMIT_OUT)/$$run.log; \
-		echo "bench-limit: $$run"; \
-		$(BENCH_LIMIT) $(KIT_MODELS) $(RTL_tdec_top) tb/tdec_top_preset.sv tb/tdec_top_tb.sv +test=$$run +period_ns=$(BENCH_LIMIT_PERIOD) \
-			> $$log 2>&1 || status=1; \
-		tail -n 3 $$log; \
-		grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log || status=1; \
+		echo "bench-limit: $$run at $(BENCH_LIMIT_PERIOD) ns"; \
+		$(call bench_limit_run,$${run},$(BENCH_LIMIT_PERIOD)); \
+		if [[ " $(BENCH_LIMIT_MISSES) " == *" $$run "* ]]; then \
+			scripts/bench_verdict.sh $(BENCH_LIMIT_OUT)/$${run}_$(BENCH_LIMIT_PERIOD).log miss \
+				"$(BENCH_LIMIT_MISS_CAUSE)" || status=1; \
+			echo "bench-limit: $$run at $(BENCH_LIMIT_LOCK_PERIOD) ns"; \
+			$(call bench_limit_run,$${run},$(BENCH_LIMIT_LOCK_PERIOD)); \
+			scripts/bench_verdict.sh $(BENCH_LIMIT_OUT)/$${run}_$(BENCH_LIMIT_LOCK_PERIOD).log pass || status=1; \
+		else \
+			scripts/bench_verdict.sh $(BENCH_LIMIT_OUT)/$${run}_$(BENCH_LIMIT_PERIOD).log pass || status=1; \
+		fi; \
 	done; \
 	exit $$status
+
+# Top testbench runs over periods and time precisions
+# The sign-off builds the testbench at 1 ps precision; this table shows which extra runs depend on it, on
+# this tree's RTL and on release 1.2's (the fold commit 8a99f0f), with the same testbench.
+BENCH_PERIODS_OUT = $(BUILD)/bench_periods
+BENCH_PERIODS_LIST = 7.81 7.2 7.15 7.145 7.144 7.143 7.142 7.14
+BENCH_PERIODS_TESTS = reset_commit clear_on_read clear_sweep
+BENCH_PERIODS_REFERENCE = 8a99f0f
+.PHONY: bench-periods
+bench-periods:
+	BENCH_PERIODS_SIM="$(BENCH_PERIODS_SIM)" BENCH_PERIODS_MODELS="$(KIT_MODELS)" \
+		scripts/bench_periods.sh $(BENCH_PERIODS_OUT) "$(BENCH_PERIODS_LIST)" "$(BENCH_PERIODS_TESTS)"
+	BENCH_PERIODS_SIM="$(BENCH_PERIODS_SIM)" BENCH_PERIODS_MODELS="$(KIT_MODELS)" \
+		scripts/bench_periods.sh $(BENCH_PERIODS_OUT) "$(BENCH_PERIODS_LIST)" "$(BENCH_PERIODS_TESTS)" $(BENCH_PERIODS_REFERENCE)
 
 # Four-state check after reset
 # The check holds the outputs of both levels to known values from the release of reset on, on the RTL

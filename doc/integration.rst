@@ -756,8 +756,9 @@ What was not checked
 --------------------
 
 - The top is not signed off. Its sign-off (SO32) gives SIGNOFF OPEN, with
-  the outline goal and the testbench run ``reset_commit`` in the coverage and
-  mutant builds open. The engine gives SIGNOFF PASS (SO31). Both levels' DRC and LVS take the kit's
+  the outline goal and three testbench runs in the coverage and mutant builds
+  open (``reset_commit``, ``clear_on_read`` and ``clear_sweep``, which fail
+  at 7.143 ns with release 1.2's RTL too, run V5). The engine gives SIGNOFF PASS (SO31). Both levels' DRC and LVS take the kit's
   SRAMs for black boxes, and the top's take each engine for the black box
   that passed in SO27. ``scripts/sram_gaps.py`` finds no space marker between
   neighbouring SRAMs of the engine's GDS (F6).

@@ -385,12 +385,20 @@ item with its figure:
        S3 to S5)
    * - Coverage and mutants of the top (``tdec_top:coverage``,
        ``tdec_top:mutants``)
-     - the locked bench's run ``reset_commit`` fails in those builds
-     - its search of 40 ring_clk edges for one at a chosen core_clk phase
-       finds none: near 7.143 ns 28 core periods almost equal five ring
-       periods, so the phases drift by 0.16 ns per us and a gap takes 2.7 us
-       to cross. The same bench build fails at 7.142 to 7.144 ns and passes
-       at 7.145 ns and above; the bench is locked
+     - the locked bench's runs ``reset_commit``, ``clear_on_read`` and
+       ``clear_sweep`` fail in those builds at 7.143 ns, with release 1.2's
+       RTL as with 2.0's (run V5)
+     - the first two search at most 40 ring_clk edges for one at a chosen
+       core_clk phase and find none, because near 7.143 ns 28 core periods
+       almost equal five ring periods and the phases drift by only 0.02 to
+       0.16 ns per us (they fail at 7.142 to 7.144 ns). ``clear_sweep``
+       expects its counter to step within 31 to 37 core_clk edges after a
+       clearing access, a range set for 7.81 ns; the step lies at 37 edges
+       at 7.2 ns and beyond from 7.15 ns down. The bench is locked
+   * - Limit run ``counter_clear`` (``make bench-limit``)
+     - fails at 7.143 ns, passes at 7.14 ns (run V5)
+     - the same phase search. ``make bench-limit`` keeps it as a listed miss,
+       which must fail for that cause alone, and runs it again at 7.14 ns
 
 These weaknesses of release 2.0 fail no check:
 

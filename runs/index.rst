@@ -785,3 +785,14 @@ capacity. Area is standard-cell area without macros.
      - 0
      - 340,026
      - :doc:`SO31-release-2.0-resigned`
+   * - V5
+     - top (release 2.0 and 1.2 RTL)
+     - locked bench's phase-search runs over eight periods: three fail at
+       7.143 ns with either RTL; ``counter_clear`` a listed miss
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`V5-bench-periods`
