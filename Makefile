@@ -281,6 +281,25 @@ checks:
 	$(MAKE) --no-print-directory BUILD=$(BUILD) xcheck-netlists || status=1; \
 	exit $$status
 
+# The kit's DRC beyond the sign-off's
+# The sign-off runs the kit's main rules. This runs the rest on each level's final stream, the extra
+# rules (whole deck but density) and the density rules, each level and part apart; it takes hours.
+KIT_DRC_OUT = $(BUILD)/kit_drc
+KIT_DRC_PARTS = 4
+KIT_DRC_LEVELS = $(LEVELS)
+KIT_DRC_MODES = full density
+.PHONY: kit-drc
+kit-drc:
+	@status=0; \
+	for level in $(KIT_DRC_LEVELS); do \
+		for mode in $(KIT_DRC_MODES); do \
+			echo "kit drc: $$level $$mode"; \
+			bash scripts/kit_drc.sh $(BUILD)/$$level/$(FINAL_SET)/$$level.gds $$level \
+				$(KIT_DRC_OUT)/$${level}_$$mode $$mode $(KIT_DRC_PARTS) || status=1; \
+		done; \
+	done; \
+	exit $$status
+
 # Setup endpoints of a laid-out set near the worst, by unit and cause, at the slow corner in func
 # PROFILE_BUILD is the build folder that holds the set, which is only read, so it may be another
 # checkout's. PROFILE_ENDPOINTS keeps only that many of the worst, and 0 keeps all within PROFILE_SLACK.
