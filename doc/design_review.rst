@@ -683,7 +683,9 @@ sign-off command gives them.
        takes a flop outside the chains.
      - Open. No spare flip-flop is on a ``ring_clk`` chain in L15. The
        integration notes (section Spare cells) say that a fix that adds
-       ring-domain state takes a flip-flop outside the chains.
+       ring-domain state takes a flip-flop outside the chains. Layouts L16
+       and L17 added the pair (branch ``ring-spare-trial``) and missed
+       engine setup by 0.004 and 0.003 ns, so they were not landed.
    * - DR-52
      - The 11-bit subtraction that left the loop now lies behind the state
        register on every consumer path. These are the LLR unit's first
@@ -976,7 +978,12 @@ of them went to one chain.
 chains, because a chain never mixes clocks. The ring nodes of both levels
 hold state on ``ring_clk``, and a fix there is as likely as in the
 registers. One spare pair on each level's ``ring_clk`` chain keeps such a
-fix on a chain.
+fix on a chain. The pair itself times easily, but adding it before global
+placement moves every cell and rebuilds the clock tree. In L16 three read
+registers of the symbol memory landed in another quadrant of the tree than
+the memory, and lost half their reconvergence credit; L17 gathered each
+SRAM's capture registers on its branch and then missed on a logic path of
+the re-synthesized engine.
 
 **DR-52.** Before 5357c5b the LLR unit and the forward-metric write took
 ``held`` straight from flip-flops. Now ``metrics[s] = state[s] - state[0]``

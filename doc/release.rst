@@ -403,7 +403,8 @@ item with its figure:
 These weaknesses of release 2.0 fail no check:
 
 - No spare flip-flop stands on a ``ring_clk`` chain, so a fix that adds ring
-  state takes a flip-flop outside the chains (DR-51).
+  state takes a flip-flop outside the chains (DR-51). Two layouts with the
+  pair (L16, L17) missed engine setup by 0.004 and 0.003 ns.
 - The sequential equality of the new recursion with release 1.2's is proved
   for the 16 lanes that every build uses (``make prove-recursion``, run V4,
   DR-53); 4 and 8 lanes are not proved.

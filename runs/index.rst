@@ -796,3 +796,23 @@ capacity. Area is standard-cell area without macros.
      - n/a
      - n/a
      - :doc:`V5-bench-periods`
+   * - L16
+     - engine / top (release 2.0 with a ring_clk spare pair, not landed)
+     - routed, timing ECO, route check failed at the engine
+     - -0.004 / +0.091
+     - n/a
+     - +0.083 / +0.072
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`L16-ring-spare-pair`
+   * - L17
+     - engine / top (L16 with SRAM captures gathered, not landed)
+     - routed, timing ECO, route check failed at the engine
+     - -0.003 / +0.032
+     - n/a
+     - +0.085 / +0.070
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`L16-ring-spare-pair`
