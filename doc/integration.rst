@@ -775,5 +775,9 @@ What was not checked
 - The typical corner, crosstalk, pulse width and scan capture were not timed
   flat.
 - The kit's extra DRC rules are left out of sign-off, and the GDS holds no
-  metal fill.
+  metal fill. Run D1 (``make kit-drc``) found only the kit's SRAM pin
+  shapes off the 5 nm grid in the engine. Without fill, every global and
+  local density rule of the kit fails at the top (Metal1 to Metal5 at 8.8
+  to 21.3% against 35%), so fill the block with the chip. The top's extra
+  rules had not finished in D1.
 - The outline is 11.236 mm2 against the specification's 7 mm2 (DR-9).

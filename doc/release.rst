@@ -409,8 +409,10 @@ These weaknesses of release 2.0 fail no check:
   for the 16 lanes that every build uses (``make prove-recursion``, run V4,
   DR-53); 4 and 8 lanes are not proved.
 - Engine mutants 3 and 27 (all) and 101 (control) survive (SO27).
-- The kit's extra DRC rules and density were not run at either level, and the
-  kit's SRAMs are black boxes in both levels' DRC and LVS.
+- The kit's SRAMs are black boxes in both levels' DRC and LVS. The kit's
+  extra rules found only the SRAMs' own off-grid pin shapes in the engine
+  (run D1); at the top they had not finished. Density fails at the top, as
+  the streams hold no fill.
 
 Known misses of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -4,7 +4,7 @@ Runs
 Every run that decided something is listed here, with a record of its own.
 Layout runs are named L, trials from a stage of a layout run by a letter,
 synthesis runs S, sign-off runs SO, runs of the own checks on both levels
-flat F, verification runs V, runs of the patch stage P, timing profiles T, and rebuilds of earlier releases R. Setup slack is at the slow corner
+flat F, verification runs V, runs of the patch stage P, timing profiles T, rebuilds of earlier releases R, and runs of the kit's DRC rules beyond the sign-off's D. Setup slack is at the slow corner
 (1.08 V, 125 C) after extraction, hold the worse of the slow and fast
 corners. Overflow counts global-route gcell edges over their adjusted
 capacity. Area is standard-cell area without macros.
@@ -816,3 +816,14 @@ capacity. Area is standard-cell area without macros.
      - n/a
      - n/a
      - :doc:`L16-ring-spare-pair`
+   * - D1
+     - engine / top (release 2.0, L15)
+     - kit's extra DRC rules and density: engine SRAM pin off-grid only;
+       top density fails without fill; top extra rules not finished
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,632 / 406 markers
+     - n/a
+     - :doc:`D1-kit-drc`

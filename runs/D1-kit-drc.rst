@@ -1,0 +1,68 @@
+D1: the kit's extra DRC rules and density on release 2.0
+========================================================
+
+The sign-off runs the kit's main DRC rules (``extra_rules = false``) and no
+density rules. D1 runs the rest with the kit's own ``run_drc.py``, through
+``scripts/kit_drc.sh`` as ``make kit-drc`` does, on release 2.0's final
+streams of build r20b (clean ``make signoff`` of ``173b19f``, layout L15):
+the whole deck but density (``full``, the extra rules included, in four
+parts) and the density rules alone (``density``, two threads). The four
+runs went side by side with other work on the machine.
+
+==========  =======  =========================  ==================  ===================================
+Level       Mode     Rules                      Time                Markers
+==========  =======  =========================  ==================  ===================================
+engine      full     862 rule categories        7,324 s             5,632, all ``metal1_pin_Offgrid``
+                                                                    inside the kit's SRAMs
+engine      density  density                    see below           see below
+top         density  density                    5,986 s             406 in 14 rules, no fill
+top         full     862 rule categories        not finished        35 of 38 tables done, 0 markers;
+                                                                    angle, offgrid and the extra
+                                                                    rules still running
+==========  =======  =========================  ==================  ===================================
+
+Engine
+------
+
+Every marker of the whole deck is the off-grid rule on the Metal1 pin layer
+(``3.1 metal1_pin_Offgrid``, a 5 nm drawing grid): 1,536 inside the cells of
+the kit's 512x64 and 512x32 SRAMs and 4,096 at the engine's level, at pin
+edges such as (609.08, 1161.409). The engine-level markers were read against
+the seven SRAMs' placed outlines from the engine's DEF and the SRAMs' LEF
+sizes, a one-off reading that is not a committed check: all 4,096 lie inside
+an SRAM. They are the kit's SRAM pin shapes, whose edges stand on a 1 nm
+grid, and no shape that the flow draws is off grid.
+
+Top density
+-----------
+
+The streams carry no metal fill and no Activ or poly filler, so every global
+density rule fails on the top's bounding box of 4,414.6 x 3,394.1 um, which
+includes the notch of the L:
+
+==========  =========  ===========================
+Rule        Minimum    Density of the top
+==========  =========  ===========================
+AFil.g      35%        25.0% (Activ)
+M1.j        35%        21.3%
+M2.j        35%        11.6%
+M3.j        35%        13.1%
+M4.j        35%        13.9%
+M5.j        35%        8.8%
+TM1.c       25%        16.7%
+TM2.c       25%        24.0%
+==========  =========  ===========================
+
+The local rules (at least 25% in every 800 x 800 um window) fail in 23
+windows for Activ and 27, 88, 87, 85 and 88 windows for Metal1 to Metal5,
+from 0% in the notch and the channels up to 24.8%. No maximum density rule
+and no slit rule fails. The integration notes leave fill to the chip.
+
+Open
+----
+
+- The top's extra rules (the ``sg13g2_maximal`` table), its angle and
+  off-grid tables, and the engine's density run had not finished when this
+  record was written; the engine's extra rules took 2 hours on one core.
+- No fill was drawn, so density stays failed on both levels until the chip
+  is filled.
