@@ -14,7 +14,7 @@ Level       Mode     Rules                      Time                Markers
 ==========  =======  =========================  ==================  ===================================
 engine      full     862 rule categories        7,324 s             5,632, all ``metal1_pin_Offgrid``
                                                                     inside the kit's SRAMs
-engine      density  density                    see below           see below
+engine      density  density                    944 s               52 in 12 rules, no fill
 top         density  density                    5,986 s             406 in 14 rules, no fill
 top         full     862 rule categories        not finished        35 of 38 tables done, 0 markers;
                                                                     angle, offgrid and the extra
@@ -33,25 +33,28 @@ sizes, a one-off reading that is not a committed check: all 4,096 lie inside
 an SRAM. They are the kit's SRAM pin shapes, whose edges stand on a 1 nm
 grid, and no shape that the flow draws is off grid.
 
-Top density
------------
+Density
+-------
 
 The streams carry no metal fill and no Activ or poly filler, so every global
-density rule fails on the top's bounding box of 4,414.6 x 3,394.1 um, which
-includes the notch of the L:
+density rule fails at both levels. The top's figures are over its bounding
+box of 4,414.6 x 3,394.1 um, which includes the notch of the L, and the
+engine carries no TopMetal2:
 
-==========  =========  ===========================
-Rule        Minimum    Density of the top
-==========  =========  ===========================
-AFil.g      35%        25.0% (Activ)
-M1.j        35%        21.3%
-M2.j        35%        11.6%
-M3.j        35%        13.1%
-M4.j        35%        13.9%
-M5.j        35%        8.8%
-TM1.c       25%        16.7%
-TM2.c       25%        24.0%
-==========  =========  ===========================
+==========  =========  ===========  ===========
+Rule        Minimum    Engine       Top
+==========  =========  ===========  ===========
+AFil.g      35%        34.7%        25.0%
+M1.j        35%        30.1%        21.3%
+M2.j        35%        16.6%        11.6%
+M3.j        35%        18.3%        13.1%
+M4.j        35%        19.8%        13.9%
+M5.j        35%        12.6%        8.8%
+TM1.c       25%        23.1%        16.7%
+TM2.c       25%        0%           24.0%
+==========  =========  ===========  ===========
+
+The engine's local windows fail 12, 12, 8 and 12 times on Metal2 to Metal5.
 
 The local rules (at least 25% in every 800 x 800 um window) fail in 23
 windows for Activ and 27, 88, 87, 85 and 88 windows for Metal1 to Metal5,
@@ -62,7 +65,7 @@ Open
 ----
 
 - The top's extra rules (the ``sg13g2_maximal`` table), its angle and
-  off-grid tables, and the engine's density run had not finished when this
-  record was written; the engine's extra rules took 2 hours on one core.
+  off-grid tables had not finished when this record was written; the
+  engine's extra rules took 2 hours on one core.
 - No fill was drawn, so density stays failed on both levels until the chip
   is filled.

@@ -824,6 +824,6 @@ capacity. Area is standard-cell area without macros.
      - n/a
      - n/a
      - n/a
-     - 5,632 / 406 markers
+     - 5,632 + 52 / 406 markers
      - n/a
      - :doc:`D1-kit-drc`
