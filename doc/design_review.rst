@@ -684,8 +684,10 @@ sign-off command gives them.
      - Open. No spare flip-flop is on a ``ring_clk`` chain in L15. The
        integration notes (section Spare cells) say that a fix that adds
        ring-domain state takes a flip-flop outside the chains. Layouts L16
-       and L17 added the pair (branch ``ring-spare-trial``) and missed
-       engine setup by 0.004 and 0.003 ns, so they were not landed.
+       to L18 added the pair (branch ``ring-spare-trial``). L16 and L17
+       missed engine setup by 0.004 and 0.003 ns, and L18 met timing but
+       missed the engine's routed utilization (62.60%), so none was
+       landed.
    * - DR-52
      - The 11-bit subtraction that left the loop now lies behind the state
        register on every consumer path. These are the LLR unit's first
@@ -983,7 +985,8 @@ placement moves every cell and rebuilds the clock tree. In L16 three read
 registers of the symbol memory landed in another quadrant of the tree than
 the memory, and lost half their reconvergence credit; L17 gathered each
 SRAM's capture registers on its branch and then missed on a logic path of
-the re-synthesized engine.
+the re-synthesized engine; L18 kept the timing ECO from sizing cells down
+and met timing, but its engine grew past the utilization band.
 
 **DR-52.** Before 5357c5b the LLR unit and the forward-metric write took
 ``held`` straight from flip-flops. Now ``metrics[s] = state[s] - state[0]``

@@ -403,8 +403,9 @@ item with its figure:
 These weaknesses of release 2.0 fail no check:
 
 - No spare flip-flop stands on a ``ring_clk`` chain, so a fix that adds ring
-  state takes a flip-flop outside the chains (DR-51). Two layouts with the
-  pair (L16, L17) missed engine setup by 0.004 and 0.003 ns.
+  state takes a flip-flop outside the chains (DR-51). Three layouts with the
+  pair did not close (L16 to L18: engine setup, then the engine's routed
+  utilization).
 - The sequential equality of the new recursion with release 1.2's is proved
   for the 16 lanes that every build uses (``make prove-recursion``, run V4,
   DR-53); 4 and 8 lanes are not proved.

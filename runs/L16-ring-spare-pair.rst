@@ -1,11 +1,11 @@
-L16 and L17: a spare pair on the ring_clk chains, not landed
-============================================================
+L16 to L18: a spare pair on the ring_clk chains, not landed
+===========================================================
 
-L16 and L17 are two layouts of both levels that add review row DR-51's fix to
-release 2.0: one spare flip-flop pair on each level's ``ring_clk`` scan
-chain. Neither closed timing, so main keeps L15, and DR-51 stays open. The
-code of each run is a commit of its own on branch ``ring-spare-trial``
-(``e8df12c`` for L16, ``22a5955`` for L17, both on top of ``e907e33``).
+L16 to L18 are three layouts of both levels that add review row DR-51's fix
+to release 2.0: one spare flip-flop pair on each level's ``ring_clk`` scan
+chain. None closed, so main keeps L15, and DR-51 stays open. The code of
+each run is a commit of its own on branch ``ring-spare-trial`` (``e8df12c``
+for L16, ``22a5955`` for L17, ``06618bc`` for L18, on top of ``e907e33``).
 Both were laid out with ``make pnr-eco pnr-check PNR_THREADS=4`` (builds
 h_ring), against L15's seven threads. A control layout of unchanged code at
 four threads gave L15's engine DEF byte for byte, so the differences below
@@ -95,17 +95,56 @@ engine. The engine misses its route check by 0.003 ns on a logic path,
 ``u_siso.cycle[6]`` to ``u_siso.u_backward_bmu.held[62]``, which no SRAM
 touches; the top's min_period follows from it.
 
+L18: no size-down in the timing ECO
+-----------------------------------
+
+L17's miss came from its timing ECO. On the finish set the path to
+``held[62]`` had +0.281 ns. The ECO's setup repair could not raise the worst
+slack (+0.002 ns, the symbol memory's read) to its 0.03 ns margin, but it
+still sized 398 cells down for area, nine of them on this path, which took
+it to +0.042 ns on the old wires. Routing the 1,247 nets of changed cells
+again added 0.045 ns, and the path ended at -0.003 ns. L18 gives the ECO's
+setup repair ``-skip_size_down``, so that it still sizes up, buffers and
+repairs hold. The engine's ECO then changed 153 cells and routed 302 nets
+again, and the path kept +0.281 ns:
+
+=======================================  =================  =================
+Figure                                   L17                L18
+=======================================  =================  =================
+engine route check, setup / hold         -0.003 / +0.085    +0.002 / +0.085
+engine sign-off timing, setup / hold     +0.016 / +0.050    +0.016 / +0.051
+top sign-off timing, setup / hold        +0.034 / +0.082,   +0.048 / +0.077,
+                                         min_period         min_period
+                                         -0.0029            +0.0022
+flat func, slow setup / fast hold        -0.003 / +0.056    +0.002 / +0.009
+hold buffers, engine / top (with         1.26% / 1.90%      1.26% / 1.80%
+spares)
+engine routed utilization                62.4999%           62.60%, FAIL
+=======================================  =================  =================
+
+Every timing group of both sign-offs passes, but the floorplan check fails
+the engine's routed utilization (at most 62.5%). L18's finish set stands at
+62.54% before the ECO; L17 passed by 2 um2 only because the size-down gave
+area back. Against L15, the finish set holds 176 more clock buffers and
+8,009 um2 more cells, and the repair after the tree sized 795 cells down
+against 3,531 in L15. The gathering of SRAM captures and the re-synthesis
+under the new reset bound both came before that step, and they were not
+separated. Raising the ECO's setup margin by the measured 0.045 ns instead
+of skipping the size-down passed the route check at +0.002 ns and left
+62.57%.
+
 Open
 ----
 
 - DR-51 stays open in release 2.0 (L15 has no spare flip-flop on a
   ``ring_clk`` chain).
-- L17's 0.003 ns miss was not worked further. An ECO stage on it, a port
-  rule that keeps the least overshooting delay cell, and a closer look at
-  the reset bound's effect on synthesis are the next steps.
-- Whole sign-off, pictures, equivalence, DRC and LVS were not run on either
-  layout; the timing groups of the sign-off, the route checks, the floorplan
-  checks and ``make checks`` were.
+- L18's utilization: which of the capture gathering and the reset bound
+  grew the finish set, and a port rule that keeps the least overshooting
+  delay cell, are the next steps. L18's flat fast hold of +0.009 ns (the
+  top's ``scan_out[0]``) is thin.
+- Whole sign-off, pictures, equivalence, DRC and LVS were not run on any of
+  the three layouts; the timing groups of the sign-off, the route checks,
+  the floorplan checks and ``make checks`` were.
 - In L15 the view's setup at ``core_rst_n`` is 3.295 ns, which leaves the
   top 3.85 ns for a path of about 3.1 ns. It holds there (SO32), but the
   bound of 7.143 ns does not guard it, as L17's first layout showed.

@@ -827,3 +827,14 @@ capacity. Area is standard-cell area without macros.
      - 5,632 + 52 / 406 markers
      - n/a
      - :doc:`D1-kit-drc`
+   * - L18
+     - engine / top (L17 with no size-down in the timing ECO, not landed)
+     - routed, timing ECO; engine utilization 62.60% fails the floorplan
+       check
+     - +0.002 / +0.051
+     - 0
+     - +0.085 / +0.079
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`L16-ring-spare-pair`
