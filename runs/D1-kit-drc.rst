@@ -16,9 +16,10 @@ engine      full     862 rule categories        7,324 s             5,632, all `
                                                                     inside the kit's SRAMs
 engine      density  density                    944 s               52 in 12 rules, no fill
 top         density  density                    5,986 s             406 in 14 rules, no fill
-top         full     862 rule categories        not finished        35 of 38 tables done, 0 markers;
-                                                                    angle, offgrid and the extra
-                                                                    rules still running
+top         full     862 rule categories        not finished        37 of 38 tables done: 26,624
+                                                                    ``metal1_pin_Offgrid``, all inside
+                                                                    SRAMs; the extra rules still
+                                                                    running
 ==========  =======  =========================  ==================  ===================================
 
 Engine
@@ -32,6 +33,27 @@ the seven SRAMs' placed outlines from the engine's DEF and the SRAMs' LEF
 sizes, a one-off reading that is not a committed check: all 4,096 lie inside
 an SRAM. They are the kit's SRAM pin shapes, whose edges stand on a 1 nm
 grid, and no shape that the flow draws is off grid.
+
+Top
+---
+
+The top's off-grid table, which reads the four engines' streams as placed,
+gives 26,624 markers of the same rule. ``scripts/drc_in_macros.py`` places
+every one inside an SRAM, of an engine or of the top's two burst stores:
+
+.. code-block:: text
+
+   drc in macros: 26624 markers, 4 engines, 7 SRAMs in each, 2 at the top
+   drc in macros: metal1_pin_Offgrid: 26624 inside SRAMs, 0 outside
+   drc in macros: PASS, every marker lies inside a kit SRAM of an engine or of the top
+
+Before this run the script took no account of an SRAM's own orientation,
+so the engine's four 64x64 SRAMs, placed W and FW, were measured unturned,
+and it knew no SRAM of the top; on this report it failed 16,960 markers that
+lie inside those SRAMs. It now swaps width and height for a quarter turn and
+adds the top's SRAMs, and ``tests/cases/drc_in_macros_bad`` gains a turned
+SRAM and a top SRAM (11 of 11 as expected). The 36 other finished tables of
+the top have no marker.
 
 Density
 -------
@@ -64,8 +86,7 @@ and no slit rule fails. The integration notes leave fill to the chip.
 Open
 ----
 
-- The top's extra rules (the ``sg13g2_maximal`` table), its angle and
-  off-grid tables had not finished when this record was written; the
-  engine's extra rules took 2 hours on one core.
+- The top's extra rules (the ``sg13g2_maximal`` table) had not finished
+  when this record was written; the engine's took 2 hours on one core.
 - No fill was drawn, so density stays failed on both levels until the chip
   is filled.

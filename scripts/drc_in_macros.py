@@ -1,16 +1,18 @@
 #!/usr/bin/env python3
-"""Place each DRC marker of the top against the kit's SRAMs inside the engines.
+"""Place each DRC marker of the top against the kit's SRAMs.
 
 The sign-off command takes the kit's SRAMs for black boxes at the level that
 places them, but it checks the SRAMs that lie inside a hardened engine when it
-checks the top's GDS. This script reads the top's DRC report (a KLayout
-report database), the top's DEF (where each engine lies), the engine's DEF
-(where each SRAM lies in it) and the SRAMs' LEFs (their sizes), and sorts
-every marker into one that lies wholly inside an SRAM of an engine and one
-that does not. It passes only when every marker lies inside such an SRAM.
-It fails on a missing file, a report without markers or categories, a marker
-whose place it can't read, an engine orientation it does not handle, and any
-marker outside the SRAMs.
+checks the top's GDS, and the kit's own deck checks them all. This script
+reads the top's DRC report (a KLayout report database), the top's DEF (where
+each engine and each of the top's SRAMs lies), the engine's DEF (where each
+SRAM lies in it) and the SRAMs' LEFs (their sizes), and sorts every marker
+into one that lies wholly inside an SRAM, of an engine or of the top, and one
+that does not. An SRAM placed with a quarter turn (E, W, FE, FW) has its
+width and height swapped. It passes only when every marker lies inside such
+an SRAM. It fails on a missing file, a report without markers or categories,
+a marker whose place it can't read, an engine orientation it does not handle,
+and any marker outside the SRAMs.
 
 Usage:
     drc_in_macros.py REPORT.lyrdb TOP.def ENGINE.def SRAM.lef [SRAM.lef ...]
@@ -54,6 +56,12 @@ def place_point(x, y, width, height, origin_x, origin_y, orientation):
     else:
         fail(f"engine orientation {orientation} is not handled")
     return origin_x + local[0], origin_y + local[1]
+
+
+def placed_size(size, orientation):
+    """Width and height of a cell as placed; the quarter turns swap them."""
+    width, height = size
+    return (height, width) if orientation in ("E", "W", "FE", "FW") else (width, height)
 
 
 def marker_points(value):
@@ -101,14 +109,20 @@ def check():
     # Every SRAM of every engine, as a box in the top's coordinates
     boxes = []
     for engine, _, origin_x, origin_y, orientation in engines:
-        for sram, master, sx, sy, _ in srams:
-            width, height = sizes[master]
+        for sram, master, sx, sy, sram_orientation in srams:
+            width, height = placed_size(sizes[master], sram_orientation)
             corners = [place_point(x - ex0, y - ey0, engine_width, engine_height, origin_x, origin_y,
                                    orientation)
                        for x, y in ((sx, sy), (sx + width, sy + height))]
             xs = sorted(point[0] for point in corners)
             ys = sorted(point[1] for point in corners)
             boxes.append((f"{engine}/{sram}", xs[0], ys[0], xs[1], ys[1]))
+
+    # The top's own SRAMs
+    top_srams = def_components(top_text, top_units, set(sizes))
+    for sram, master, sx, sy, sram_orientation in top_srams:
+        width, height = placed_size(sizes[master], sram_orientation)
+        boxes.append((sram, sx, sy, sx + width, sy + height))
 
     try:
         root = ElementTree.parse(arguments.report).getroot()
@@ -144,7 +158,8 @@ def check():
             outside[category] += 1
             first_outside.setdefault(category, points[0])
 
-    print(f"drc in macros: {len(items)} markers, {len(engines)} engines, {len(srams)} SRAMs in each")
+    print(f"drc in macros: {len(items)} markers, {len(engines)} engines, {len(srams)} SRAMs in each, "
+          f"{len(top_srams)} at the top")
     for category in sorted(set(inside) | set(outside)):
         line = f"drc in macros: {category}: {inside[category]} inside SRAMs, {outside[category]} outside"
         if outside[category]:
@@ -152,8 +167,8 @@ def check():
             line += f", first at ({x:.3f}, {y:.3f})"
         print(line)
     if sum(outside.values()):
-        fail(f"{sum(outside.values())} markers lie outside the SRAMs of the engines")
-    print("drc in macros: PASS, every marker lies inside a kit SRAM of an engine")
+        fail(f"{sum(outside.values())} markers lie outside the SRAMs of the engines and the top")
+    print("drc in macros: PASS, every marker lies inside a kit SRAM of an engine or of the top")
 
 
 if __name__ == "__main__":
