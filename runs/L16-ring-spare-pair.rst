@@ -133,14 +133,47 @@ separated. Raising the ECO's setup margin by the measured 0.045 ns instead
 of skipping the size-down passed the route check at +0.002 ns and left
 62.57%.
 
+What grew L18's engine
+----------------------
+
+Two engine-only trials from ``06618bc`` separate L18's two earlier changes,
+at four threads: L18a without the gathering (``set sram_homes {}`` in place
+of the ``gather_sram_captures`` call in ``flow/cts/cts.tcl``) and L18b with
+the ``core_rst_n`` bound back at 7.143 ns. The synthesized engine is the same
+file in L15, L18, L18a and L18b; the bound acts only on the layout's timing,
+from placement on.
+
+=======================================  =========  =========  =========  =========
+Figure                                   L15        L18        L18a       L18b
+=======================================  =========  =========  =========  =========
+cell area at finish (um2)                1,050,140  1,058,149  1,059,036  1,048,313
+routed utilization, eco set              62.12%     62.60%     62.65%     62.01%
+symbol memory read, eco set (ns)         +0.05      0.00       0.00       +0.06
+its clock advance at finish (ns)         0.193      0.179      0.182      0.214
+repair after the tree, final WNS (ns)    +0.056     +0.006     +0.006     +0.057
+repair after global route, area          -0.2%      -0.1%      0.0%       -0.5%
+engine route check, setup (ns)           +0.048     +0.002     +0.000     +0.056
+=======================================  =========  =========  =========  =========
+
+The gathering is not the cause: L18a repeats L18's tree and its growth. The
+symbol memory's read, bound by its access time, is. Where the hang leaves
+it at about zero slack, the repairs after the tree and after global routing
+stop short of their setup target and keep area; with 0.05 to 0.06 ns they
+give area back. The reset bound moved the placement and with it the read's
+clock advance, which every layout leaves 0.04 to 0.07 ns under the hang's
+aim of 0.25 ns. L18b is no candidate, since its engine view gives the top's
+reset path too little room again (``core_rst_n`` to RESET_B 5.65 ns), and
+its top was not laid out. L16 had the old bound and still missed the read.
+
 Open
 ----
 
 - DR-51 stays open in release 2.0 (L15 has no spare flip-flop on a
   ``ring_clk`` chain).
-- L18's utilization: which of the capture gathering and the reset bound
-  grew the finish set, and a port rule that keeps the least overshooting
-  delay cell, are the next steps. L18's flat fast hold of +0.009 ns (the
+- L18's utilization: more margin on the symbol memory's read before the
+  repairs run (the hang's clock advance), with the 4.5 ns reset bound kept,
+  and a port rule that keeps the least overshooting delay cell, are the
+  next steps. L18's flat fast hold of +0.009 ns (the
   top's ``scan_out[0]``) is thin.
 - Whole sign-off, pictures, equivalence, DRC and LVS were not run on any of
   the three layouts; the timing groups of the sign-off, the route checks,

@@ -838,3 +838,23 @@ capacity. Area is standard-cell area without macros.
      - n/a
      - n/a
      - :doc:`L16-ring-spare-pair`
+   * - L18a
+     - engine (L18 without the capture gathering, not landed)
+     - routed, timing ECO; utilization 62.65% fails
+     - +0.000
+     - n/a
+     - +0.087
+     - n/a
+     - n/a
+     - 1,060,027
+     - :doc:`L16-ring-spare-pair`
+   * - L18b
+     - engine (L18 with the reset bound at 7.143 ns, not landed)
+     - routed, timing ECO; utilization 62.01%, top not laid out
+     - +0.056
+     - n/a
+     - +0.056
+     - n/a
+     - n/a
+     - 1,049,273
+     - :doc:`L16-ring-spare-pair`
