@@ -728,25 +728,36 @@ if {[dict exists $target chains_through_engines]} {
         "$through, $stage_count pin stages"}]
 }
 
-# Spare flops: each one on a chain, so that state added in metal is scanned
+# Spare flops: each one on a chain, and a pair at least on each clock of the level's own chains, so that
+# state added in metal in either clock domain is scanned
 set by_chain {}
+set by_clock {}
+foreach {clock index} $scan_chains {
+    dict set by_clock $clock 0
+}
 set off_chain {}
 dict for {name cell} $spare_flops {
     if {[dict exists $chained $name]} {
         dict incr by_chain [dict get $chained $name]
+        dict incr by_clock [clock_port_of [$cell findITerm CLK]]
     } else {
         lappend off_chain $name
     }
 }
+set short_clocks [dict keys [dict filter $by_clock script {clock count} { expr {$count < 2} }]]
 set detail "[dict size $spare_flops] spare flops, [expr {[dict size $spare_flops] - [llength $off_chain]}] on chains"
 if {[dict size $by_chain]} {
     append detail " ([join [lmap index [lsort -integer [dict keys $by_chain]] { format "chain %d %d" $index [dict get $by_chain $index] }] ", "])"
 }
+append detail ", [join [lmap clock [lsort [dict keys $by_clock]] { format "%s %d" $clock [dict get $by_clock $clock] }] ", "]"
 if {[llength $off_chain]} {
     append detail ", on no chain: [lrange [lsort $off_chain] 0 5]"
 }
+if {[llength $short_clocks]} {
+    append detail ", no spare pair on the chains of [lsort $short_clocks]"
+}
 append detail ", [llength $spare_flops_used] in use[expr {[llength $spare_flops_used] ? " ([lrange $spare_flops_used 0 5])" : ""}]"
-result "spare flops on chains" [expr {[dict size $spare_flops] > 0 && ![llength $off_chain]}] $detail
+result "spare flops on chains" [expr {[dict size $spare_flops] > 0 && ![llength $off_chain] && ![llength $short_clocks]}] $detail
 
 if {$failures} {
     puts "check: $failures failed"

@@ -132,7 +132,7 @@ def spares(build, level):
     # Read the clusters and where the placement set each down
     clusters = {}
     for line in read_text(report).splitlines():
-        found = re.fullmatch(r"cluster (c\d+) ([\d.]+) ([\d.]+) (.+)", line)
+        found = re.fullmatch(r"cluster (c\d+|ring) ([\d.]+) ([\d.]+) (.+)", line)
         if found:
             where = found.group(4)
             clusters[found.group(1)] = f"beside {where}" if not where.startswith("bin ") else f"logic {where}"
@@ -147,7 +147,7 @@ def spares(build, level):
     units = def_units(text, path)
     boxes = {}
     for instance, cluster, master, x, y in re.findall(
-            r"^    - (spare_(c\d+)_\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)",
+            r"^    - (spare_(c\d+|ring)_\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)",
             def_section(text, "COMPONENTS", path), re.M):
         if master not in sizes:
             fail(f"no size of {master} ({instance})")
@@ -164,8 +164,9 @@ def spares(build, level):
     for cluster in sorted(clusters):
         x0, y0, x1, y1, count = boxes[cluster]
         rows.append((cluster, f"{x0:,.1f} to {x1:,.1f}", f"{y0:,.1f} to {y1:,.1f}", count, clusters[cluster]))
-    print(f"integration tables: {level} has {len(rows)} spare clusters, {sum(row[3] for row in rows)} cells",
-          file=sys.stderr)
+    pairs = sum(1 for row in rows if row[0] == "ring")
+    print(f"integration tables: {level} has {len(rows) - pairs} spare clusters and {pairs} ring pair, "
+          f"{sum(row[3] for row in rows)} cells", file=sys.stderr)
     return rst_table(("Cluster", "x (um)", "y (um)", "Cells", "Placed"), rows)
 
 

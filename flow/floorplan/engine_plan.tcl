@@ -29,10 +29,10 @@ lassign [dict get $macro_size forward0] forward_width forward_height
 # Count the cell area with scan flops
 set cell_area [spare_logic_area]
 
-# Count the spare clusters that placement adds
+# Count the spare clusters and the ring pair that placement adds
 # Repair leaves them alone, so the measured growth applies to the logic only.
 set spare_clusters [spare_cluster_count $cell_area]
-set spare_area [expr {$spare_clusters * [spare_cluster_area]}]
+set spare_area [expr {$spare_clusters * [spare_cluster_area] + [spare_cluster_area $spare_ring_cells]}]
 
 # Stack the west column
 # The symbol memory sits on the north edge and the extrinsic pair on the south-west corner. The two
@@ -112,7 +112,7 @@ set margin_x [snap $core_margin $site_width]
 set margin_y [snap $core_margin $row_height]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "engine cell area %.0f um2 and %d spare clusters of %.0f um2, keep-outs %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, east column %.0f um" \
+puts [format "engine cell area %.0f um2 and %d spare clusters with the ring pair of %.0f um2, keep-outs %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, east column %.0f um" \
     $cell_area $spare_clusters $spare_area $keepout_area $core_width $core_height $die_width $die_height \
     [expr {$core_width - $symbol_width}]]
 

@@ -19,6 +19,12 @@ set spare_cells {
 }
 set spare_flop sg13g2_sdfrbpq_1
 
+# Spare pair of the ring domain
+# The clusters' flops clock from core_clk, and a chain never mixes clocks. So one pair of the same flop
+# clocks from ring_clk beside the ring node, and a fix that adds ring-domain state keeps it on a chain.
+set spare_ring_cells [list dff $spare_flop 2]
+set spare_ring_clock ring_clk
+
 # Pins of a spare flip-flop that stay off the ties
 # The clock, scan enable and scan input join the chains, and the reset input takes a tie-high cell.
 set spare_flop_pins {CLK SCE SCD RESET_B}
@@ -42,10 +48,13 @@ proc spare_master {name} {
 }
 
 # Inputs of a cluster that go to the low ties
-proc spare_low_inputs {} {
+proc spare_low_inputs {{cells ""}} {
     global spare_cells spare_flop spare_flop_pins
+    if {$cells eq ""} {
+        set cells $spare_cells
+    }
     set inputs 0
-    foreach {kind master count} $spare_cells {
+    foreach {kind master count} $cells {
         foreach mterm [[spare_master $master] getMTerms] {
             if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
             if {$master eq $spare_flop && [$mterm getName] in $spare_flop_pins} continue
@@ -56,14 +65,17 @@ proc spare_low_inputs {} {
 }
 
 # Area of one cluster, ties included, in um2
-proc spare_cluster_area {} {
+proc spare_cluster_area {{cells ""}} {
     global spare_cells spare_tie_low spare_tie_high spare_tie_fanout
+    if {$cells eq ""} {
+        set cells $spare_cells
+    }
     set area 0.0
-    foreach {kind master count} $spare_cells {
+    foreach {kind master count} $cells {
         set cell [spare_master $master]
         set area [expr {$area + $count * [$cell getWidth] * [$cell getHeight]}]
     }
-    set ties [expr {([spare_low_inputs] + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+    set ties [expr {([spare_low_inputs $cells] + $spare_tie_fanout - 1) / $spare_tie_fanout}]
     foreach {tie number} [list $spare_tie_low $ties $spare_tie_high 1] {
         set cell [spare_master $tie]
         set area [expr {$area + $number * [$cell getWidth] * [$cell getHeight]}]

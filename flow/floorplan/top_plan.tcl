@@ -46,11 +46,11 @@ puts [format "top box %.2f x %.2f um (%.3f:1), top block %.2f um, notch %.2f x %
     [expr {100.0 * $notch_area / ($box_width * $box_height)}] \
     [expr {($box_width * $box_height - $notch_area) / 1e6}]]
 
-# Count the spare clusters that placement adds
+# Count the spare clusters and the ring pair that placement adds
 set cell_area [spare_logic_area]
 set spare_clusters [spare_cluster_count $cell_area]
-puts [format "top cell area %.0f um2 and %d spare clusters of %.0f um2" $cell_area $spare_clusters \
-    [expr {$spare_clusters * [spare_cluster_area]}]]
+puts [format "top cell area %.0f um2 and %d spare clusters with the ring pair of %.0f um2" $cell_area $spare_clusters \
+    [expr {$spare_clusters * [spare_cluster_area] + [spare_cluster_area $spare_ring_cells]}]]
 
 initialize_floorplan -die_area [list 0 0 $box_width $box_height] -core_area [list 0 0 $box_width $box_height] \
     -site $site_name

@@ -13,15 +13,19 @@ proc port_net {name} {
 
 # Create one cluster at a point
 # Every input but the flops' clock, scan and reset pins takes a low tie. The flops clock from the
-# core_clk port's net, so the tree reaches them and the stitch finds their clock, and shift on scan_en.
-proc add_spare_cluster {cluster x y} {
+# clock port's net (core_clk unless named), so the tree reaches them and the stitch finds their clock,
+# and shift on scan_en.
+proc add_spare_cluster {cluster x y {cells ""} {clock core_clk}} {
     global spare_cells spare_flop spare_flop_pins spare_tie_low spare_tie_low_pin spare_tie_high \
         spare_tie_high_pin spare_tie_fanout
+    if {$cells eq ""} {
+        set cells $spare_cells
+    }
     set block [ord::get_db_block]
     set insts {}
     set inputs {}
     set resets {}
-    foreach {kind master count} $spare_cells {
+    foreach {kind master count} $cells {
         for {set index 0} {$index < $count} {incr index} {
             set inst [odb::dbInst_create $block [spare_master $master] spare_${cluster}_$kind$index]
             lappend insts $inst
@@ -32,7 +36,7 @@ proc add_spare_cluster {cluster x y} {
                 lappend inputs $iterm
             }
             if {$master eq $spare_flop} {
-                [$inst findITerm CLK] connect [port_net core_clk]
+                [$inst findITerm CLK] connect [port_net $clock]
                 [$inst findITerm SCE] connect [port_net scan_en]
                 lappend resets [$inst findITerm RESET_B]
             }
@@ -67,6 +71,25 @@ proc add_spare_cluster {cluster x y} {
     return $insts
 }
 
+# Centroid of a unit's named cells
+proc spare_centroid {cells unit} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set found 0
+    foreach inst $cells {
+        if {[string match $unit.* [$inst getName]]} {
+            set box [$inst getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr found
+        }
+    }
+    if {$found == 0} {
+        error "spares: no cell of unit $unit"
+    }
+    list [expr {round($sum_x / $found)}] [expr {round($sum_y / $found)}]
+}
+
 # Points for the clusters: beside each control unit, then spread over the logic by its area
 # A unit's point is the centroid of its named cells. Each bin of the grid gets clusters in proportion
 # to the logic area inside it, at the centroid of that area, so no point falls in an empty channel.
@@ -76,22 +99,9 @@ proc spare_points {count control bins_x bins_y} {
     set cells [spare_logic_cells]
     set points {}
     foreach {unit number} $control {
-        set sum_x 0.0
-        set sum_y 0.0
-        set found 0
-        foreach inst $cells {
-            if {[string match $unit.* [$inst getName]]} {
-                set box [$inst getBBox]
-                set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-                set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-                incr found
-            }
-        }
-        if {$found == 0} {
-            error "spares: no cell of unit $unit"
-        }
+        lassign [spare_centroid $cells $unit] x y
         for {set index 0} {$index < $number} {incr index} {
-            lappend points [list $unit [expr {round($sum_x / $found)}] [expr {round($sum_y / $found)}]]
+            lappend points [list $unit $x $y]
         }
     }
 
@@ -271,6 +281,16 @@ foreach point [spare_points $spare_clusters $spare_control $spare_bins_x $spare_
     incr number
 }
 
+# Set the ring pair down beside the ring node
+set ring_area [spare_cluster_area $spare_ring_cells]
+set need [expr {$spare_room * $ring_area * $dbu * $dbu}]
+lassign [spare_centroid [spare_logic_cells] $spare_ring_unit] x y
+lassign [spare_room $free_map $tile $spare_span $need $x $y] x y
+spare_take free_map $tile $spare_span $need $x $y
+add_spare_cluster ring $x $y $spare_ring_cells $spare_ring_clock
+lappend spare_sites ring $spare_ring_unit $x $y
+puts [format "spares: ring pair of %.1f um2 on %s beside %s" $ring_area $spare_ring_clock $spare_ring_unit]
+
 # Keep the spares where they were set down until the chains are stitched and placement is refined
 # Legalization later moves each cell to the nearest free site beside its point.
 set spare_insts {}
@@ -304,5 +324,5 @@ puts $out [format "spare_cells %d" [llength $spare_insts]]
 puts $out [format "spare_flops %d" [llength $spare_flops]]
 puts $out [format "spare_area_um2 %.1f" $spare_area]
 close $out
-puts [format "spares: %d clusters, %d cells, %d scan flip-flops, %.0f um2" $spare_clusters \
+puts [format "spares: %d clusters and the ring pair, %d cells, %d scan flip-flops, %.0f um2" $spare_clusters \
     [llength $spare_insts] [llength $spare_flops] $spare_area]

@@ -16,6 +16,9 @@ set spare_control {u_ctrl 2 u_ring_node 1}
 set spare_bins_x 6
 set spare_bins_y 6
 
+# Spare pair on the ring_clk chain, beside the ring node
+set spare_ring_unit u_ring_node
+
 # Room for a cluster: free row area of a square of tiles, in cluster areas, tile size in um
 set spare_tile 10.0
 set spare_span 3

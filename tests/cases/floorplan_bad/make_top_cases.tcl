@@ -78,6 +78,7 @@ proc center_of {box} {
 }
 
 set expected [open $work/expected.tsv w]
+set staged "chains through the engines staged"
 lassign $scan_stage_distance near far
 
 # Move the head stage of chain 0 straight away from its pin
@@ -99,7 +100,7 @@ lassign [center_of [$stage getBBox]] x y
 set distance [expr {hypot($x - $pin_x, $y - $pin_y)}]
 puts "cases: head_moved, [$stage getName] moved by [expr {$step_x / $dbu}] [expr {$step_y / $dbu}] um"
 write_def $work/head_moved.def
-puts $expected [format "head_moved\t%s stands %.1f um from scan_in\[0\], not %.0f to %.0f um" \
+puts $expected [format "head_moved\t%s\t%s stands %.1f um from scan_in\[0\], not %.0f to %.0f um)" $staged \
     [$stage getName] $distance $near $far]
 
 # Put the stage back
@@ -114,10 +115,34 @@ set net [$data getNet]
 $data disconnect
 puts "cases: d_off, D of [$stage getName] taken off [$net getName]"
 write_def $work/d_off.def
-puts $expected "d_off\t[$stage getName] has its scan input apart from D"
+puts $expected "d_off\t$staged\t[$stage getName] has its scan input apart from D)"
 
 # Join D again
 $data connect $net
+
+# Rename the ring pair's flip-flops out of the spare names, so that chain 22 carries no spare
+# The renamed flops stay on their chain, so only the spare rule can fail.
+set pair {}
+foreach inst [$block getInsts] {
+    if {[string match spare_ring_* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        lappend pair $inst
+    }
+}
+if {[llength $pair] != 2} {
+    error "the top holds [llength $pair] flip-flops of the ring pair, not 2"
+}
+foreach inst $pair {
+    set name [$inst getName]
+    $inst rename [string map {spare_ring_ ring_extra_} $name]
+}
+puts "cases: ring_pair_renamed, [join [lmap inst $pair { $inst getName }] {, }] on chain 22"
+write_def $work/ring_pair_renamed.def
+puts $expected "ring_pair_renamed\tspare flops on chains\tno spare pair on the chains of ring_clk,"
+
+# Give the pair its names back
+foreach inst $pair {
+    $inst rename [string map {ring_extra_ spare_ring_} [$inst getName]]
+}
 
 # Remove the tail stage of chain 3 and join its D net to its Q net
 set stage [lindex [stages_of 3] 1]
@@ -136,7 +161,7 @@ foreach bterm [$q_net getBTerms] {
 puts "cases: tail_removed, $name removed and [$q_net getName] joined to [$d_net getName]"
 odb::dbNet_destroy $q_net
 write_def $work/tail_removed.def
-puts $expected "tail_removed\tchain 3 on core_clk has 0 tail stages, not 1"
+puts $expected "tail_removed\t$staged\tchain 3 on core_clk has 0 tail stages, not 1)"
 
 close $expected
-puts "cases: 3 bad copies in $work"
+puts "cases: 4 bad copies in $work"

@@ -37,35 +37,44 @@ fi
 grep "^cases:" "$work/make_cases.log"
 
 # Check one layout as the final set is checked, then compare its exit, failing items and message
+# The message must stand on the line that begins with the given result.
 expect() {
-    local name=$1 layout=$2 status=$3 items=$4 message=$5
+    local name=$1 layout=$2 status=$3 items=$4 result=$5 message=$6
     LEVEL=tdec_top DEF=$layout ENGINE_ABSTRACT=$abstract $PNR_RUN scripts/check_floorplan.tcl \
         < /dev/null > "$work/$name.log" 2>&1
     local got=$?
-    local failing
+    local failing line
     failing=$(sed -n 's/^check: \(.*\): FAIL .*/\1/p' "$work/$name.log" | paste -sd ',' -)
+    line=$(grep -m1 -F -- "check: $result" "$work/$name.log" | grep -F -- "$message")
     if { [ "$status" = pass ] && [ $got -eq 0 ]; } || { [ "$status" = fail ] && [ $got -eq 1 ]; }; then
-        if [ "$failing" = "$items" ] && grep -q -F -- "$message" "$work/$name.log"; then
-            echo "floorplan top test $name: ok ($(grep -m1 -F -- "$message" "$work/$name.log"))"
+        if [ "$failing" = "$items" ] && [ -n "$line" ]; then
+            echo "floorplan top test $name: ok ($line)"
             passed=$((passed + 1))
             return
         fi
     fi
-    echo "floorplan top test $name: WRONG, exit $got, failing '$failing', expected $status with '$message'"
+    echo "floorplan top test $name: WRONG, exit $got, failing '$failing', expected $status with '$result ... $message'"
     failed=$((failed + 1))
 }
 
-# Check that the routed top itself passes
-expect good "$def" pass "" "$staged: pass (core_clk 16 ring_clk 4, 32 pin stages)"
+# Check that the routed top itself passes, with its ring pair on the ring_clk chain
+expect good "$def" pass "" "$staged: pass (" "core_clk 16 ring_clk 4, 32 pin stages)"
+line=$(grep -m1 -F "check: spare flops on chains: pass (" "$work/good.log")
+if [[ "$line" == *"ring_clk 2,"* ]]; then
+    echo "floorplan top test good: ok ($line)"
+else
+    echo "floorplan top test good: WRONG, no pass with 2 spare flops on ring_clk ('$line')"
+    failed=$((failed + 1))
+fi
 
 # Check each bad copy
 count=0
-while IFS=$'\t' read -r name message; do
-    expect "$name" "$work/$name.def" fail "$staged" "$staged: FAIL ($message)"
+while IFS=$'\t' read -r name item message; do
+    expect "$name" "$work/$name.def" fail "$item" "$item: FAIL (" "$message"
     count=$((count + 1))
 done < "$work/expected.tsv"
-if [ $count -ne 3 ]; then
-    echo "floorplan top tests: $count bad copies written, not 3"
+if [ $count -ne 4 ]; then
+    echo "floorplan top tests: $count bad copies written, not 4"
     failed=$((failed + 1))
 fi
 
