@@ -56,7 +56,10 @@ set_output_delay {*}$ring_outside -min -0.1 [get_ports {scan_out[4]}]
 
 # Resets
 # Bound the asynchronous core reset to its synchronizer, which times its release.
-set_max_delay 7.143 -ignore_clock_latency -from [get_ports core_rst_n]
+# The layout times the test-mode bypass to every reset pin under this bound too, and the engine's view
+# carries it to the top, whose synchronizer reaches the engine pins about 3.1 ns after its clock edge at
+# the slow corner. That leaves about 5.5 ns of the cycle, so the engine takes 4.5 ns.
+set_max_delay 4.5 -ignore_clock_latency -from [get_ports core_rst_n]
 # No hold on the asynchronous core reset
 set_false_path -hold -from [get_ports core_rst_n]
 # Bound the asynchronous ring reset to its synchronizer

@@ -15,6 +15,7 @@ clock_tree_synthesis -sink_clustering_size $cluster_size -sink_clustering_max_di
     -buf_list $tree_buffers -root_buf $root_buffer -max_skew $max_skew
 report_cts -out_file $level_dir/reports/cts_tree.rpt
 estimate_parasitics -placement
+gather_sram_captures $sram_branch_depth $cluster_diameter
 hook_sram_clocks $unhooked $cluster_size $sram_advance_aim $sram_advance_hung $sram_clock_buffer
 
 # Time against the built tree

@@ -10,12 +10,13 @@ proc clock_arrival {pin} {
 }
 
 # Flops that feed the SRAM's inputs or take its outputs, through buffers and inverters
-proc sram_registers {sram} {
+proc sram_registers {sram {captures_only 0}} {
     set found {}
     foreach iterm [$sram getITerms] {
         if {[$iterm getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "A_CLK"} continue
-        set nets [list [$iterm getNet]]
         set output [$iterm isOutputSignal]
+        if {$captures_only && !$output} continue
+        set nets [list [$iterm getNet]]
         for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
             set next {}
             foreach net $nets {

@@ -16,6 +16,9 @@ set sram_advance 0.3
 set sram_advance_aim 0.25
 set sram_advance_hung 0.28
 
+# Capture registers share their SRAM's branch this many stages below the root
+set sram_branch_depth 2
+
 # Buffer of an SRAM's own, where it hangs one stage further up the tree
 set sram_clock_buffer sg13g2_buf_2
 
