@@ -58,7 +58,10 @@ global_route -start_incremental
 # capacitance times 1.12 at the slow corner: a net of 182 fF left at 2.3 ns of slew here read 2.66 ns
 # against 2.51 ns there (run SO7).
 repair_design -cap_margin 15 -slew_margin 15
-repair_timing -setup -setup_margin $eco_setup_margin
+# Size no cell down in setup repair. On the routed set that trades the slack of paths that meet for
+# area, timed on wires that are routed again afterwards: in run L17 it sized down 398 cells, took a
+# path from +0.281 to +0.042 ns on the old wires, and the new wires left it at -0.003 ns.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_size_down
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Repair hold and removal in scan shift
