@@ -776,9 +776,9 @@ What was not checked
   flat.
 - The kit's extra DRC rules are left out of sign-off, and the GDS holds no
   metal fill. Run D1 (``make kit-drc``) found only the kit's SRAM pin
-  shapes off the 5 nm grid in the engine. Without fill, the kit's global
-  density rules fail at both levels (Metal1 to Metal5 at 8.8 to 21.3% at
-  the top and 12.6 to 30.1% in the engine, against 35%), so fill the block
-  with the chip. The top's extra
-  rules had not finished in D1.
+  shapes off the 5 nm grid, in the engine and at the top. Without fill, the
+  kit's global density rules fail at both levels (Metal1 to Metal5 at 8.8 to
+  21.3% at the top and 12.6 to 30.1% in the engine, against 35%), so fill
+  the block with the chip. The top's table of extra rules had not finished
+  in D1.
 - The outline is 11.236 mm2 against the specification's 7 mm2 (DR-9).

@@ -411,8 +411,8 @@ These weaknesses of release 2.0 fail no check:
   DR-53); 4 and 8 lanes are not proved.
 - Engine mutants 3 and 27 (all) and 101 (control) survive (SO27).
 - The kit's SRAMs are black boxes in both levels' DRC and LVS. The kit's
-  extra rules found only the SRAMs' own off-grid pin shapes in the engine
-  (run D1); at the top they had not finished. Density fails at both levels,
+  deck found only the SRAMs' own off-grid pin shapes, in the engine and at
+  the top (run D1); the top's table of extra rules had not finished. Density fails at both levels,
   as the streams hold no fill.
 
 Known misses of release 1.2
