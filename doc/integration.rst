@@ -775,10 +775,10 @@ What was not checked
 - The typical corner, crosstalk, pulse width and scan capture were not timed
   flat.
 - The kit's extra DRC rules are left out of sign-off, and the GDS holds no
-  metal fill. Run D1 (``make kit-drc``) found only the kit's SRAM pin
-  shapes off the 5 nm grid, in the engine and at the top. Without fill, the
+  metal fill. Run D1 (``make kit-drc``, the whole deck with the extra
+  rules) found only the kit's SRAM pin shapes off the 5 nm grid, in the
+  engine and at the top, and no marker outside an SRAM. Without fill, the
   kit's global density rules fail at both levels (Metal1 to Metal5 at 8.8 to
   21.3% at the top and 12.6 to 30.1% in the engine, against 35%), so fill
-  the block with the chip. The top's table of extra rules had not finished
-  in D1.
+  the block with the chip.
 - The outline is 11.236 mm2 against the specification's 7 mm2 (DR-9).

@@ -412,8 +412,8 @@ These weaknesses of release 2.0 fail no check:
 - Engine mutants 3 and 27 (all) and 101 (control) survive (SO27).
 - The kit's SRAMs are black boxes in both levels' DRC and LVS. The kit's
   deck found only the SRAMs' own off-grid pin shapes, in the engine and at
-  the top (run D1); the top's table of extra rules had not finished. Density fails at both levels,
-  as the streams hold no fill.
+  the top (run D1, the whole deck with the extra rules), and no marker
+  outside an SRAM. Density fails at both levels, as the streams hold no fill.
 
 Known misses of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

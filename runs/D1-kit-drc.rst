@@ -16,10 +16,8 @@ engine      full     862 rule categories        7,324 s             5,632, all `
                                                                     inside the kit's SRAMs
 engine      density  density                    944 s               52 in 12 rules, no fill
 top         density  density                    5,986 s             406 in 14 rules, no fill
-top         full     862 rule categories        not finished        37 of 38 tables done: 26,624
-                                                                    ``metal1_pin_Offgrid``, all inside
-                                                                    SRAMs; the extra rules still
-                                                                    running
+top         full     862 rule categories        13,878 s            26,624, all ``metal1_pin_Offgrid``
+                                                                    inside the kit's SRAMs
 ==========  =======  =========================  ==================  ===================================
 
 Engine
@@ -52,8 +50,19 @@ so the engine's four 64x64 SRAMs, placed W and FW, were measured unturned,
 and it knew no SRAM of the top; on this report it failed 16,960 markers that
 lie inside those SRAMs. It now swaps width and height for a quarter turn and
 adds the top's SRAMs, and ``tests/cases/drc_in_macros_bad`` gains a turned
-SRAM and a top SRAM (11 of 11 as expected). The 36 other finished tables of
-the top have no marker.
+SRAM and a top SRAM (11 of 11 as expected). No other table of the top has a
+marker. The extra rules (the ``sg13g2_maximal`` table, 292 rules) ran for
+13,868 s and ended with none:
+
+.. code-block:: text
+
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 13867.93 seconds
+   Violated rules are : {'metal1_pin_Offgrid'}
+
+So every marker of the top's whole deck lies inside an SRAM, and no marker
+lies outside one. The stream read is that of build r20b, whose GDS equals
+L15's in build b30 (SHA-256 ``3b18256f4cd21c00``).
 
 Density
 -------
@@ -86,7 +95,5 @@ and no slit rule fails. The integration notes leave fill to the chip.
 Open
 ----
 
-- The top's extra rules (the ``sg13g2_maximal`` table) had not finished
-  when this record was written; the engine's took 2 hours on one core.
 - No fill was drawn, so density stays failed on both levels until the chip
   is filled.

@@ -819,7 +819,7 @@ capacity. Area is standard-cell area without macros.
    * - D1
      - engine / top (release 2.0, L15)
      - kit's extra DRC rules and density: engine SRAM pin off-grid only;
-       top density fails without fill; top extra rules not finished
+       top the same, extra rules clean at both; density fails without fill
      - n/a
      - n/a
      - n/a
