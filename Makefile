@@ -116,13 +116,6 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 BENCH_LIMIT_RUNS = counter_limit counter_clear
 BENCH_LIMIT_PERIOD = 7.143
 BENCH_LIMIT_OUT = $(BUILD)/bench_limit
-# Listed misses at the grade's period
-# counter_clear fails at 7.142 to 7.144 ns because the locked testbench's align_to_core finds no
-# ring_clk edge in its window there (run V5). It must keep failing for that cause alone, and it
-# runs again at 7.14 ns, where the testbench finds its phase and the run must pass.
-BENCH_LIMIT_MISSES = counter_clear
-BENCH_LIMIT_MISS_CAUSE = no ring_clk edge found at the chosen core_clk phase
-BENCH_LIMIT_LOCK_PERIOD = 7.14
 bench_limit_run = $(BENCH_LIMIT) $(KIT_MODELS) $(RTL_tdec_top) tb/tdec_top_preset.sv tb/tdec_top_tb.sv \
 	+test=$(1) +period_ns=$(2) > $(BENCH_LIMIT_OUT)/$(1)_$(2).log 2>&1; tail -n 3 $(BENCH_LIMIT_OUT)/$(1)_$(2).log
 bench-limit:
@@ -131,23 +124,16 @@ bench-limit:
 	for run in $(BENCH_LIMIT_RUNS); do \
 		echo "bench-limit: $$run at $(BENCH_LIMIT_PERIOD) ns"; \
 		$(call bench_limit_run,$${run},$(BENCH_LIMIT_PERIOD)); \
-		if [[ " $(BENCH_LIMIT_MISSES) " == *" $$run "* ]]; then \
-			scripts/bench_verdict.sh $(BENCH_LIMIT_OUT)/$${run}_$(BENCH_LIMIT_PERIOD).log miss \
-				"$(BENCH_LIMIT_MISS_CAUSE)" || status=1; \
-			echo "bench-limit: $$run at $(BENCH_LIMIT_LOCK_PERIOD) ns"; \
-			$(call bench_limit_run,$${run},$(BENCH_LIMIT_LOCK_PERIOD)); \
-			scripts/bench_verdict.sh $(BENCH_LIMIT_OUT)/$${run}_$(BENCH_LIMIT_LOCK_PERIOD).log pass || status=1; \
-		else \
-			scripts/bench_verdict.sh $(BENCH_LIMIT_OUT)/$${run}_$(BENCH_LIMIT_PERIOD).log pass || status=1; \
-		fi; \
+		scripts/bench_verdict.sh $(BENCH_LIMIT_OUT)/$${run}_$(BENCH_LIMIT_PERIOD).log pass || status=1; \
 	done; \
 	exit $$status
 
 # Top testbench runs over periods and time precisions
-# The sign-off builds the testbench at 1 ps precision; this table shows which extra runs depend on it, on
-# this tree's RTL and on release 1.2's (the fold commit 8a99f0f), with the same testbench.
+# The extra runs that align the ring to core_clk, at periods from 7.0 to 8.0 ns and at the sign-off's 1 ps
+# precision and 100 fs, on this tree's RTL and on release 1.2's (the fold commit 8a99f0f), with the same
+# testbench. The table also gives the edge at which clear_sweep's counter steps.
 BENCH_PERIODS_OUT = $(BUILD)/bench_periods
-BENCH_PERIODS_LIST = 7.81 7.2 7.15 7.145 7.144 7.143 7.142 7.14
+BENCH_PERIODS_LIST = 8.0 7.81 7.2 7.15 7.145 7.144 7.143 7.142 7.14 7.0
 BENCH_PERIODS_TESTS = reset_commit clear_on_read clear_sweep
 BENCH_PERIODS_REFERENCE = 8a99f0f
 .PHONY: bench-periods
@@ -348,7 +334,8 @@ checks-test:
 	for test in tests/cases/*_bad/run.sh; do \
 		name=$$(basename $$(dirname $$test)); \
 		echo "check test: $$name"; \
-		BUILD=$(BUILD) WORK=$(BUILD)/tests/$$name TIMING_RUN="$(PNR_RUN)" bash $$test || status=1; \
+		BUILD=$(BUILD) WORK=$(BUILD)/tests/$$name TIMING_RUN="$(PNR_RUN)" \
+			BENCH_PERIODS_SIM="$(BENCH_PERIODS_SIM)" BENCH_PERIODS_MODELS="$(KIT_MODELS)" bash $$test || status=1; \
 	done; \
 	exit $$status
 

@@ -858,3 +858,15 @@ capacity. Area is standard-cell area without macros.
      - n/a
      - 1,049,273
      - :doc:`L16-ring-spare-pair`
+   * - V6
+     - top (release 2.0 and 1.2 RTL)
+     - top bench's phase search and sweep window corrected; the three extra
+       runs pass at ten periods from 7.0 to 8.0 ns with either RTL, and
+       ``counter_clear`` passes at 7.143 ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`V6-bench-corrected`

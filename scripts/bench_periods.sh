@@ -7,8 +7,9 @@
 # precision of the cell models read before it, which rounds 7.142 to 7.145 ns to one period.
 # With a revision, the RTL is taken from that commit through git archive, the testbench from the
 # working tree. Each run lands in one row of OUT/periods_RTL.csv: rtl, precision, period, test,
-# verdict and the first error line. A run whose log has neither BENCH PASS nor BENCH FAIL is an
-# error, and the script then exits 1; a failing run is a result, not an error.
+# verdict, the core_clk edge at which clear_sweep's counter steps, and the first error line. A run
+# whose log has neither BENCH PASS nor BENCH FAIL, or a passing clear_sweep without its step, is an
+# error. Every run must pass, so a failing run also makes the script exit 1, after the whole table.
 #
 # Usage: bench_periods.sh OUT "PERIODS" "TESTS" [REVISION]
 # The simulator command comes in BENCH_PERIODS_SIM, the kit's models in BENCH_PERIODS_MODELS, and
@@ -58,7 +59,7 @@ wait
 
 # Read every log into the table
 table=$out/periods_$rtl_name.csv
-echo "rtl,precision,period_ns,test,verdict,first_error" > "$table"
+echo "rtl,precision,period_ns,test,verdict,step_edge,first_error" > "$table"
 status=0
 for precision in 1ps 100fs; do
     for period in $periods; do
@@ -66,17 +67,26 @@ for precision in 1ps 100fs; do
             log=$out/${rtl_name}_${precision}_${period}_${test}.log
             if grep -q "BENCH FAIL" "$log" || grep -q "Assertion failed\|ERROR" "$log"; then
                 verdict=FAIL
+                status=1
             elif grep -qx "BENCH PASS" "$log"; then
                 verdict=PASS
             else
                 verdict=UNREAD
                 status=1
             fi
+
+            # Take the edge at which the clearing accesses start to keep the failure
+            step=$(sed -n 's/.*clearing write and read keep the failure from \([0-9]*\) edges.*/\1/p' "$log" | head -n 1)
+            if [ "$test" = clear_sweep ] && [ "$verdict" = PASS ] && [ -z "$step" ]; then
+                echo "bench periods: $log passes without the edge of its step"
+                status=1
+            fi
             first=$(grep -m 1 "ERROR (" "$log" | sed -e 's/^\[[0-9]*\] //' -e 's/"/'"'"'/g')
-            echo "$rtl_name,$precision,$period,$test,$verdict,\"$first\"" >> "$table"
-            printf "bench periods: %-5s %-8s %-6s %-14s %s\n" "$rtl_name" "$precision" "$period" "$test" "$verdict"
+            echo "$rtl_name,$precision,$period,$test,$verdict,$step,\"$first\"" >> "$table"
+            printf "bench periods: %-5s %-8s %-6s %-14s %-5s %s\n" "$rtl_name" "$precision" "$period" "$test" "$verdict" \
+                "${step:+step at $step edges}"
         done
     done
 done
-[ $status -eq 0 ] || fail "a run ended without a verdict, see $out"
+[ $status -eq 0 ] || fail "a run failed or ended without a verdict or step, see $out"
 echo "bench periods: wrote $table"
