@@ -11,7 +11,8 @@ DR-36 to DR-47 come from a review of the release 1.2 change, clear on read
 (CONTROL[2]) and its respin, made in the same way. DR-48 to DR-54 come from a
 review of the release 2.0 changes (the recursion, the scan pin stages, the
 spares with scan flip-flops and the 7.143 ns clock), made in the same way
-before the stages and spares were written, and SG-1 to SG-5 from the review
+before the stages and spares were written, DR-55 and DR-56 from runs V5
+and V6 of the top testbench, and SG-1 to SG-5 from the review
 of the speed-grade plan. Each finding was shown with a
 concrete failing case, and each fix stands in the specification unless its row says that it is open. Bench runs are named as ``tb/tdec_engine_tb.sv +test=NAME`` and
 ``tb/tdec_top_tb.sv +test=NAME``, and sign-off checks by the name that the
@@ -747,6 +748,37 @@ sign-off command gives them.
        because each chain ended on a flip-flop without a reset. The chain
        stitching now ends each chain on a flip-flop with a reset, and the
        netlists give 32,336 checks, 0 errors, BENCH PASS (build b30).
+   * - DR-55
+     - At 7.143 ns the top testbench's ``reset_commit`` and
+       ``clear_on_read`` find no ``ring_clk`` edge at their chosen
+       ``core_clk`` phase, because 28 core periods almost equal five ring
+       periods and the edges drift by hundredths of a ns per us, and
+       ``clear_sweep`` sweeps a window of core edges set for 7.81 ns that
+       the step leaves from 7.15 ns down. Release 1.2's RTL fails the same
+       way (run V5), so no RTL could pass them at the grade's period.
+     - serious
+     - ``align_to_core`` stretches one ``ring_clk`` low phase, by less
+       than a core period, to bring the next falling edge into its window,
+       and the sweep window follows the period (``666d1f5``).
+     - ``make bench-periods`` (run V6): the three runs pass at ten periods
+       from 7.0 to 8.0 ns at 1 ps and 100 fs, on release 2.0's RTL and on
+       release 1.2's. ``tests/cases/top_bench_bad`` fails each run at 7.143
+       and 7.81 ns on a copy of the RTL with the fault it was written for.
+       The top's coverage and mutant checks take all 17 runs (run SO36).
+   * - DR-56
+     - A ring node that serves, after a core reset, a COMMIT that was
+       waiting when the reset fell answers 0x01 where the interface
+       requires 0x02. ``tb/tdec_top_tb.sv +test=reset_commit`` passes three
+       such copies of the RTL, because its core reset sweep only asks that
+       some offset is refused and the last one is done, and the commit
+       writes the cleared shadow, which reads back as the entry did.
+     - minor
+     - Open. The sweep should require the refused offsets to form one
+       unbroken run, at least as long as the ring's acknowledge takes,
+       with done answers only on either side.
+     - ``tests/cases/top_bench_bad`` keeps the three copies as listed
+       misses (run V6). A fourth copy, whose core-side ring reset is reset
+       by ``ring_rst_n``, is caught at both periods.
    * - SG-1
      - 150 MHz cannot capture a 512-word SRAM read: at 6.667 ns the read
        misses by about 0.22 ns before any wire.

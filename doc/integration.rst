@@ -19,11 +19,11 @@ reports are named L15, and the budget and clock figures of ``make handoff`` on
 that build are named the hand-off of L15. The record of each run is in
 ``runs/``. Both levels meet setup and hold on their routed sets at 7.143 ns,
 the engine by +0.048 and +0.094 ns and the top by +0.089 and +0.076 ns (L15).
-The engine is signed off (SIGNOFF PASS, runs SO27 and SO31). The top is
-not: its sign-off on a clean checkout of commit ``173b19f`` (SO32) gives
-SIGNOFF OPEN, with the outline goal and two runs of the locked testbench at
-7.143 ns open. That build repeated L15 byte for byte. The own flat checks of
-both levels are runs F6 and F7, with the same figures. The
+The engine is signed off (SIGNOFF PASS, runs SO27, SO31 and SO35). The top
+is not: its sign-off on a clean checkout of commit ``d4b6bc9`` (SO36) gives
+SIGNOFF OPEN on the outline goal alone. That build repeated L15 byte for
+byte. The own flat checks of both levels are runs F6 to F8, with the same
+figures. The
 section `What was not checked`_ lists every open item that concerns you.
 
 Outline
@@ -755,10 +755,8 @@ and SPEF above and each engine's SPEF read at its instance, as
 What was not checked
 --------------------
 
-- The top is not signed off. Its sign-off (SO32) gives SIGNOFF OPEN, with
-  the outline goal and three testbench runs in the coverage and mutant builds
-  open (``reset_commit``, ``clear_on_read`` and ``clear_sweep``, which fail
-  at 7.143 ns with release 1.2's RTL too, run V5). The engine gives SIGNOFF PASS (SO31). Both levels' DRC and LVS take the kit's
+- The top is not signed off. Its sign-off (SO36) gives SIGNOFF OPEN on the
+  outline goal alone, and the engine's SIGNOFF PASS (SO35). Both levels' DRC and LVS take the kit's
   SRAMs for black boxes, and the top's take each engine for the black box
   that passed in SO27. ``scripts/sram_gaps.py`` finds no space marker between
   neighbouring SRAMs of the engine's GDS (F6).

@@ -14,28 +14,37 @@ Release 2.0
 
 Release 2.0 is a speed grade of release 1.2: the same function, every port,
 register, reset and answer bit for bit (the top's ID reads 0x7DEC0102), with
-the core clock at 140 MHz (7.143 ns). Release 2.0 is the design,
-constraints and flow of commit ``173b19f``; the commits after it change
-documents, run records, the pending list's wording and own checks. It is a
-new implementation of both levels from the RTL, laid out as run L15.
-``make signoff SIGNOFF_ARGS=--record`` ran end to end on a clean checkout of
-``173b19f`` from an empty build folder (runs SO31, SO32 and F7), the release
-runs were made on the same build (SO33 and SO34) and ``make handoff`` built
-the views (manifest PASS, 30 views). The clean build repeated L15 byte for
-byte (ECO DEFs ``546f3a7a774b2322`` and ``5a80cbe20afa967c``, the first 16
-digits of their SHA-256), so its figures and ``runs/signoff.csv`` equal those
-of the first sign-off of release 2.0 on ``fe49963`` (SO27 to SO30, F6). Since
-then the RTL's assertions judge no clock edge before one with the reset
-released (``8c97ee4``), which synthesis does not read, and the top's gate
-simulation passes from every start.
+the core clock at 140 MHz (7.143 ns). It is a new implementation of both
+levels from the RTL, laid out as run L15. Release 2.0 is the design,
+constraints, flow and testbenches of commit ``d4b6bc9``; the commits after
+it change documents and run records. ``make signoff SIGNOFF_ARGS=--record``
+ran end to end on a clean checkout of ``d4b6bc9`` from an empty build folder
+(runs SO35, SO36 and F8), the release runs were made on the same build (SO37
+and SO38), and ``make handoff`` built the views (manifest PASS, 30 views).
+The clean build repeated L15 byte for byte (ECO DEFs ``546f3a7a774b2322``
+and ``5a80cbe20afa967c``, the first 16 digits of their SHA-256), so its
+figures and ``runs/signoff.csv`` equal those of the earlier sign-offs of
+release 2.0 (SO27 on ``fe49963``, SO31 on ``173b19f``).
+
+The top testbench is release 1.2's with two routines corrected, in commit
+``666d1f5`` (run V6, DR-55). ``align_to_core`` had searched 40 ``ring_clk``
+edges for one at a chosen ``core_clk`` phase and found none near 7.143 ns,
+where 28 core periods almost equal five ring periods. It now stretches one
+``ring_clk`` low phase, by less than a core period, to bring the next edge
+into its window. ``clear_sweep`` swept a fixed window of core edges set for
+7.81 ns; the window now follows the period. Every run, assertion and
+message stays. ``make bench-periods`` shows the three runs that use these
+routines passing at ten periods from 7.0 to 8.0 ns on release 2.0's RTL and
+on release 1.2's, and ``tests/cases/top_bench_bad`` shows each failing on a
+copy of the RTL with the fault it was written for. With it the top's
+coverage and mutant checks take all 17 runs.
 
 ============  ============================================  ============================================
 Level         Whole run of ``make signoff``                 Release run (``signoff run --release``)
 ============  ============================================  ============================================
-tdec_engine   SIGNOFF PASS (SO31; SO27 before)              SIGNOFF PASS (SO33; SO29 before)
-tdec_top      SIGNOFF OPEN; open: the outline goal,         SIGNOFF FAIL, on the outline goal, and
-              coverage and mutants (SO32; SO28 failed the   coverage and mutants whose pending rows
-              gate simulation from one random start)        named nothing failing in that run (SO34)
+tdec_engine   SIGNOFF PASS (SO35)                           SIGNOFF PASS (SO37)
+tdec_top      SIGNOFF OPEN, on the outline goal alone       SIGNOFF FAIL, on the outline goal alone
+              (SO36)                                        (SO38)
 ============  ============================================  ============================================
 
 The grade's throughput follows from the bench's cycle figures. Four engines
@@ -224,6 +233,14 @@ release 1.0 off again in a clean checkout of commit ``86c629c`` (SO25:
 SIGNOFF PASS; SO26: SIGNOFF OPEN on the outline goal alone; F5), with the
 same figures as SO11 and SO13.
 
+The RTL of release 1.0 was frozen at commit ``3416e76`` with the outline
+miss open. The area recovery (runs S2 to S5, *Thuban-TDEC design
+specification*, section Area recovery) found no RTL change that kept every
+requirement and recovered more than synthesis at high effort. Releases 1.1
+and 1.2 changed the top's registers by ECOs on the routed layout (DR-22 to
+DR-47), and commit ``8a99f0f`` folded both into ``rtl/``, ``tb/`` and
+``tests/formal/``.
+
 Contents
 --------
 
@@ -267,7 +284,8 @@ build, the commit and the command of every file.
        and ``signoff/pending`` with every open miss
    * - Verification
      - ``tb/``, ``model/``, ``tests/``
-     - release 1.2's locked testbenches, the four-state check, the counter
+     - release 1.2's testbenches, the top's with two period-bound routines
+       corrected (``666d1f5``), the four-state check, the counter
        proof and the offset lemma, the reference model, its test cases, and
        the bad inputs on which every own check must fail
    * - Documents
@@ -383,25 +401,12 @@ item with its figure:
        (L15, SO28)
      - the engine's fixed storage and 48 ACS lanes, as at release 1.0 (runs
        S3 to S5)
-   * - Coverage and mutants of the top (``tdec_top:coverage``,
-       ``tdec_top:mutants``)
-     - the locked bench's runs ``reset_commit``, ``clear_on_read`` and
-       ``clear_sweep`` fail in those builds at 7.143 ns, with release 1.2's
-       RTL as with 2.0's (run V5)
-     - the first two search at most 40 ring_clk edges for one at a chosen
-       core_clk phase and find none, because near 7.143 ns 28 core periods
-       almost equal five ring periods and the phases drift by only 0.02 to
-       0.16 ns per us (they fail at 7.142 to 7.144 ns). ``clear_sweep``
-       expects its counter to step within 31 to 37 core_clk edges after a
-       clearing access, a range set for 7.81 ns; the step lies at 37 edges
-       at 7.2 ns and beyond from 7.15 ns down. The bench is locked
-   * - Limit run ``counter_clear`` (``make bench-limit``)
-     - fails at 7.143 ns, passes at 7.14 ns (run V5)
-     - the same phase search. ``make bench-limit`` keeps it as a listed miss,
-       which must fail for that cause alone, and runs it again at 7.14 ns
 
 These weaknesses of release 2.0 fail no check:
 
+- The top testbench's ``reset_commit`` passes three copies of the RTL that
+  serve, after a core reset, a COMMIT that was waiting when the reset fell,
+  answered 0x01 where the interface requires 0x02 (DR-56, run V6).
 - No spare flip-flop stands on a ``ring_clk`` chain, so a fix that adds ring
   state takes a flip-flop outside the chains (DR-51). Three layouts with the
   pair did not close (L16 to L18: engine setup, then the engine's routed

@@ -4,10 +4,11 @@ V6: the top testbench's period-bound routines corrected
 V6 corrects the two routines of the top testbench that held the 7.81 ns
 period, ``align_to_core`` and the sweep window of ``clear_sweep`` (run V5),
 and runs the three extra runs that use them over ten ``core_clk`` periods from
-7.0 to 8.0 ns. The RTL is not changed. The table was made by ``make
-bench-periods`` on ``72a8112`` plus the changes of this run's commit, with the
-simulator, in the build folder's ``bench_periods`` and ``bench_limit``
-subfolders (``build/`` of the working tree).
+7.0 to 8.0 ns. The RTL is not changed. The testbench change is commit
+``666d1f5``. The tables were made by ``make bench-periods`` and ``make
+bench-limit`` with the simulator on that testbench (the build folder's
+``bench_periods`` and ``bench_limit`` subfolders), and the bad case by
+``tests/cases/top_bench_bad`` on commit ``d4b6bc9``.
 
 Cause
 -----
@@ -151,28 +152,59 @@ cycle checks of 4,430 to 3,543 (7.143 ns), 3,458 to 3,441 and 339 to 335
 Bad inputs
 ----------
 
-Each corrected routine was seen to fail on a bad input:
+Each corrected routine was seen to fail on a bad input. With ``core_clk``
+held during every search (a copy of the testbench), ``clear_on_read`` fails
+at 7.143 ns with 14 errors, each "no ring_clk edge found at the chosen
+core_clk phase". ``tests/cases/top_bench_bad``, which ``make checks-test``
+runs, changes one line of a copy of ``rtl/`` for each fault and runs the
+run aimed at it at 7.81 and 7.143 ns (18 rows as expected, 37 s):
 
-- With ``core_clk`` held during every search (a copy of the testbench),
-  ``clear_on_read`` fails at 7.143 ns with 14 errors, each "no ring_clk edge
-  found at the chosen core_clk phase".
-- With a copy of the RTL whose register block drops a CRC failure in the
-  cycle of a clearing access, ``clear_sweep`` fails at 7.0, 7.143, 7.81 and
-  8.0 ns, at the step edge itself:
+==============================  ==============  ==============  ===============
+Fault                           Run             7.81 ns         7.143 ns
+==============================  ==============  ==============  ===============
+none (control)                  all three       pass            pass
+clearing access of              clear_sweep     caught at 34    caught at 38
+CRC_FAILURES loses a failure                    edges           edges
+of its own cycle
+clearing access of DISCARDED    clear_on_read   caught          caught
+loses a beat of its own cycle
+core-side ring reset copy       reset_commit    caught          caught
+reset by ``ring_rst_n``, so a
+COMMIT passes a core reset
+``core_ready`` rearmed without  reset_commit    missed          missed
+the idle handshake
+``core_ready`` rearmed while    reset_commit    missed          missed
+the old request is raised
+``serve`` without               reset_commit    missed          missed
+``core_ready``
+==============================  ==============  ==============  ===============
 
 .. code-block:: text
 
    ERROR (clear_sweep): CRC_FAILURES read with the failure released 38 edges after the first byte: 0x00000000 then 0x00000000, expected 1 in all
+   ERROR (clear_on_read): DISCARDED from 0x00000000, clearing read with the event 0 cycles from its access: read 0x00000000 then 0x00000000, expected 0x00000000 then 0x00000001
+   ERROR (reset_commit): core resets from 42 to 58 edges never came before the commit
+
+The three missed faults serve, after a core reset, a COMMIT that was waiting
+when the reset fell. At 7.81 ns they answer 0x01 at six or seven of the
+offsets 42 to 49 that the real RTL refuses with 0x02, as the interface
+requires, and refuse only one or two. The run's core reset
+sweep only asks that some offset is refused and the last one is done, and a
+commit made after the reset writes the cleared shadow, which reads 0 like
+the entry it replaces. This weakness lies in ``test_reset_commit``, outside
+the two routines, and is listed (DR-56). The case keeps the three faults as
+listed misses, which fail it once the testbench catches them.
 
 Verilator, which the sign-off builds the testbench with, built the changed
 testbench with the RTL at 1 ns/1 ps (``--binary --timing``). The five extra
 runs pass in it at 7.143 and 7.81 ns with the check counts and step edges of
 the table above.
 
-Not covered
------------
+Sign-off
+--------
 
-The sign-off's coverage and mutant checks, which run the extra runs in their
-own build, were not run here, so the pending rows that name V5 still stand
-until the next sign-off. The Verilator build ran the five extra runs at two
-periods only.
+The sign-off's coverage and mutant checks, which build the testbench with
+their own simulator and run the five extra runs besides the twelve, pass at
+the top with this testbench (run SO36): lines 98.9%, branches 97.6%, and
+mutants 26 of 30 and 19 of 20 in the control logic, with the survivors of
+run V1.

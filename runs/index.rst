@@ -870,3 +870,53 @@ capacity. Area is standard-cell area without macros.
      - n/a
      - n/a
      - :doc:`V6-bench-corrected`
+   * - SO35
+     - engine (release 2.0, ``d4b6bc9``)
+     - whole sign-off by ``make signoff``, PASS
+     - +0.069
+     - 0
+     - +0.068
+     - n/a
+     - 0
+     - 1,051,091
+     - :doc:`SO35-release-2.0-bench-corrected`
+   * - SO36
+     - top (release 2.0, ``d4b6bc9``)
+     - whole sign-off by ``make signoff``, OPEN (outline goal alone)
+     - +0.100
+     - 0
+     - +0.076
+     - n/a
+     - 0
+     - 340,026
+     - :doc:`SO35-release-2.0-bench-corrected`
+   * - F8
+     - both (release 2.0, ``d4b6bc9``)
+     - own checks, flat (func slow / fast)
+     - +0.048 / +1.290
+     - 0
+     - +0.030
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`SO35-release-2.0-bench-corrected`
+   * - SO37
+     - engine (release 2.0, ``d4b6bc9``)
+     - release run, PASS
+     - +0.069
+     - 0
+     - +0.068
+     - n/a
+     - 0
+     - 1,051,091
+     - :doc:`SO35-release-2.0-bench-corrected`
+   * - SO38
+     - top (release 2.0, ``d4b6bc9``)
+     - release run, FAIL (outline goal alone)
+     - +0.100
+     - 0
+     - +0.076
+     - n/a
+     - 0
+     - 340,026
+     - :doc:`SO35-release-2.0-bench-corrected`
