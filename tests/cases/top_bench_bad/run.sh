@@ -22,14 +22,15 @@ make_copy() {
     mkdir -p "$work/$name"
     cp -r rtl "$work/$name/rtl"
     sed "$edit" "$file" > "$work/$name/$file"
-    local changed
-    changed=$(diff "$file" "$work/$name/$file" | grep -c '^>')
+    local difference changed
+    difference=$(diff "$file" "$work/$name/$file")
+    changed=$(grep -c '^>' <<< "$difference")
     if [ "$changed" -ne 1 ]; then
         echo "top bench test $name: WRONG, the edit changed $changed lines of $file instead of 1"
         failed=$((failed + 1))
         return
     fi
-    echo "top bench test $name: $file line $(diff "$file" "$work/$name/$file" | sed -n '1s/c.*//p') changed to '$(diff "$file" "$work/$name/$file" | sed -n 's/^> *//p')'"
+    echo "top bench test $name: $file line $(sed -n '1s/c.*//p' <<< "$difference") changed to '$(sed -n 's/^> *//p' <<< "$difference")'"
 }
 
 make_copy crc_clear_drops_failure rtl/top/tdec_regs.sv \
@@ -75,8 +76,7 @@ wait
 # Judge one log
 #   pass                 BENCH PASS with no error
 #   catch TEXT [OTHER]   BENCH FAIL with an error holding TEXT, and every error holding TEXT or an OTHER
-#   miss TEXT [CAUSE]    listed miss: no error holds TEXT; with causes BENCH FAIL and every error holds
-#                        one of them, without causes BENCH PASS
+#   miss TEXT            listed miss: BENCH PASS, and no error holds TEXT
 judge() {
     local name=$1 test=$2 period=$3 kind=$4 text=$5
     shift 5
@@ -123,12 +123,8 @@ judge() {
             miss)
                 if [ -n "$text" ] && grep -q -F -- "$text" <<< "$errors"; then
                     wrong="listed as a miss, but the intended check caught it, so the listing is out of date"
-                elif [ $# -eq 0 ] && [ "$verdict" != PASS ]; then
+                elif [ "$verdict" != PASS ]; then
                     wrong="listed as a miss that passes, but BENCH FAIL, $first"
-                elif [ $# -gt 0 ] && [ "$verdict" != FAIL ]; then
-                    wrong="listed as a miss for a known cause, but BENCH PASS, so the listing is out of date"
-                elif [ $# -gt 0 ] && [ -n "$other" ]; then
-                    wrong="an error of an unlisted cause: $other"
                 fi
                 ;;
         esac
