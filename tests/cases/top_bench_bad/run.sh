@@ -97,9 +97,6 @@ judge() {
     assertion=$(grep -E "ERROR:|Assertion failed" "$log" 2>/dev/null | grep -v "mismatches in" | head -n 1)
     pattern=$(printf '%s\n' "$text" "$@" | grep -v '^$')
     other=$(grep -v -F -- "$pattern" <<< "$errors" | grep -v '^$' | head -n 1)
-    if [ -z "$pattern" ]; then
-        other=$first
-    fi
 
     local wrong=""
     if [ "$verdict" = none ]; then
@@ -147,27 +144,30 @@ stream_short="clearing reads of DISCARDED amid 120 dropped beats"
 commit_through="core resets from 42 to 58 edges never came before the commit"
 
 # Check the real RTL
-judge real reset_commit 7.81 pass ""
-judge real clear_on_read 7.81 pass ""
-judge real clear_sweep 7.81 pass ""
-judge real reset_commit 7.143 pass ""
-judge real clear_on_read 7.143 pass ""
-judge real clear_sweep 7.143 pass ""
+for period in $periods; do
+    for test in reset_commit clear_on_read clear_sweep; do
+        judge real $test "$period" pass ""
+    done
+done
 
 # Check each fault
-judge crc_clear_drops_failure clear_sweep 7.81 catch "$failure_lost"
-judge crc_clear_drops_failure clear_sweep 7.143 catch "$failure_lost"
-judge discarded_clear_drops_beat clear_on_read 7.81 catch "$beat_lost" "$stream_short"
-judge discarded_clear_drops_beat clear_on_read 7.143 catch "$beat_lost" "$stream_short"
-judge ring_up_on_ring_reset reset_commit 7.81 catch "$commit_through"
-judge ring_up_on_ring_reset reset_commit 7.143 catch "$commit_through"
+for period in $periods; do
+    judge crc_clear_drops_failure clear_sweep "$period" catch "$failure_lost"
+done
+for period in $periods; do
+    judge discarded_clear_drops_beat clear_on_read "$period" catch "$beat_lost" "$stream_short"
+done
+for period in $periods; do
+    judge ring_up_on_ring_reset reset_commit "$period" catch "$commit_through"
+done
 
 # Check the faults that the testbench misses
 # Each lets a waiting COMMIT through after a core reset for some offsets, and the core reset sweep
 # accepts that as long as one offset before its step is refused.
 for name in ready_without_idle ready_ignores_request serve_ignores_ready; do
-    judge $name reset_commit 7.81 miss "$commit_through"
-    judge $name reset_commit 7.143 miss "$commit_through"
+    for period in $periods; do
+        judge $name reset_commit "$period" miss "$commit_through"
+    done
 done
 
 echo "top bench tests: $passed passed, $failed failed in $(( $(date +%s) - started )) s"
